@@ -175,6 +175,52 @@ metals = [
     ("TopMetal1", 126, 3.0, ring_fillers, [(8.0, 3.0), (5.0, 3.0)]),
     ("TopMetal2", 134, 3.0, ring_fillers, [(8.0, 3.0), (5.0, 3.0)]),
 ]
+
+# Metal2 between the cells is mostly pin access and short routes, and the
+# squares reach 23.3% in the 800 um window over rows B and C (first full
+# pass, corrected GDS), against 25% (M2Fil.h). The gaps that the squares
+# leave take strips: every part of the remaining area at least 1 um wide
+# (MnFil.a1) and the layer's clearance from the squares, cut into pieces of
+# at most 5 um (MnFil.a2) by a grid of 0.5 um lanes; pieces closer than
+# 0.42 um (MnFil.b) go. The strips are drawn flat in one cell of their own.
+# On that GDS they raised the window's Metal2 to 31.2%. Metal3, at 25.0%
+# in the same window, takes them too.
+STRIP_MIN = 1.0
+STRIP_MAX = 5.0
+STRIP_LANE = 0.5
+
+
+def strips(name, number, clearance, allowed):
+    squares = flat(number, 22)
+    room = allowed - squares.sized(um(clearance))
+    room = room.sized(-um(STRIP_MIN / 2)).sized(um(STRIP_MIN / 2)) & room
+    lanes = db.Region()
+    box = room.bbox()
+    pitch = STRIP_MAX + STRIP_LANE
+    x = box.left
+    while x < box.right:
+        lanes.insert(db.Box(x + um(STRIP_MAX), box.bottom, x + um(pitch), box.top))
+        x += um(pitch)
+    y = box.bottom
+    while y < box.top:
+        lanes.insert(db.Box(box.left, y + um(STRIP_MAX), box.right, y + um(pitch)))
+        y += um(pitch)
+    pieces = room - lanes
+    pieces = pieces.sized(-um(STRIP_MIN / 2)).sized(um(STRIP_MIN / 2)) & pieces
+    pieces.merge()
+    # Where the opening split a piece at a neck, the two halves can stand
+    # closer than the fill space: such pieces, and any under the width, go.
+    close = pieces.space_check(um(0.42)).polygons(1) + pieces.width_check(um(STRIP_MIN)).polygons(1)
+    dropped = pieces.interacting(close).count()
+    pieces = pieces.not_interacting(close)
+    cell = layout.create_cell(f"{args.top}_fill_{name}_strips")
+    cell.shapes(layer(number, 22)).insert(pieces)
+    top.insert(db.CellInstArray(cell.cell_index(), db.Trans()))
+    print(f"fill: {name} strips, {pieces.count()} shapes ({dropped} dropped), "
+          f"{pieces.area() * layout.dbu ** 2 / 1e6:.3f} mm2")
+    return 1
+
+
 for name, number, clearance, kept, squares in metals:
     start = time.time()
     drawn = flat(number, 0) + flat(number, 2)
@@ -187,6 +233,8 @@ for name, number, clearance, kept, squares in metals:
         left = db.Region()
         tiles += fill(region.sized(um(gap / 2)), [tile], left)
         region = left.sized(-um(gap / 2)) & allowed
+    if name in ("Metal2", "Metal3"):
+        tiles += strips(name, number, clearance, allowed)
     print(f"fill: {name}, {tiles} arrays, {time.time() - start:.0f} s")
 
 layout.write(args.out)
