@@ -28,7 +28,7 @@ $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_place.odb $(call stamp,cts)
 # Routing
 # ----------------------------------------------------------------------------
 
-STAMP_INPUTS_route := flow/common.tcl flow/route.tcl constraints/func.sdc
+STAMP_INPUTS_route := flow/common.tcl flow/parasitics.tcl flow/route.tcl constraints/func.sdc
 
 route: $(PNR_DIR)/5_route.odb
 
@@ -39,12 +39,15 @@ $(PNR_DIR)/5_route.odb: $(PNR_DIR)/4_cts.odb $(call stamp,route)
 # Repair on extracted parasitics
 # ----------------------------------------------------------------------------
 
-STAMP_INPUTS_eco := flow/common.tcl flow/eco.tcl constraints/func.sdc
+STAMP_INPUTS_eco := flow/common.tcl flow/parasitics.tcl flow/eco.tcl constraints/func.sdc \
+                    constraints/shift.sdc
 
 eco: $(PNR_DIR)/5_eco.odb
 
+# Two sessions: the functional mode, then hold in scan shift mode
 $(PNR_DIR)/5_eco.odb: $(PNR_DIR)/5_route.odb $(call stamp,eco)
-	$(PNR_RUN) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PNR_DIR)/logs/5_eco.log
+	$(PNR_RUN) ECO_MODE=func $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PNR_DIR)/logs/5_eco_func.log
+	$(PNR_RUN) ECO_MODE=shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PNR_DIR)/logs/5_eco_shift.log
 
 # ----------------------------------------------------------------------------
 # Final database, DEF and netlist

@@ -1,18 +1,44 @@
 # ============================================================================
 # eco.tcl  Timing repair on extracted parasitics of the routed chip
 # ============================================================================
+#
+# Two sessions, as ECO_MODE says. "func" repairs slew, setup and hold in the
+# functional mode on 5_route.odb and writes 5_eco_func.odb; "shift" reads
+# that with the scan shift constraints, repairs hold there and writes
+# 5_eco.odb. One session cannot time both modes: the first full pass left
+# shift-mode hold at -0.44 ns after an ECO in the functional mode alone.
+# Each session routes its changes and extracts the result, with the
+# capacitance of each corner scaled as in sign-off (flow/parasitics.tcl).
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
 
 set start_time [clock seconds]
 set ::clock_tree_built 1
-load_stage $build_dir/5_route.odb
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+switch $mode {
+  func {
+    set input  5_route
+    set output 5_eco_func
+  }
+  shift {
+    set sdc_file $project_root/constraints/shift.sdc
+    set input  5_eco_func
+    set output 5_eco
+  }
+  default { utl::error FLW 50 "ECO_MODE must be func or shift, not $mode" }
+}
+load_stage $build_dir/$input.odb
+scale_layer_rc
 set block [ord::get_db_block]
 
 set_dont_use $dont_use_cells
 set_max_fanout $max_fanout [current_design]
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
+if {$mode eq "func"} {
+  # Scan enable stays free, so that the shift paths get hold repair too
+  unset_case_analysis [get_ports scan_en]
+}
 
 proc slack_line {stage} {
   set line [format "%-14s setup %8.3f ns  tns %10.3f ns  hold %8.3f ns" $stage \
@@ -30,11 +56,57 @@ proc slack_line {stage} {
 set tx_outputs [get_ports {tx_data[*] tx_fsync[*]}]
 set_false_path -to $tx_outputs
 
-# Extraction has one set of rules, so both corners take the same file
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/5_route.spef
+# The parasitics that the stage before wrote beside its database. An
+# extraction in this session would rewrite the router's patches as wires
+# that are not orthogonal, which the detailed router then refuses
+# (DRT-1010 on 18 nets at SRAM pins, first pass's database).
+read_corners $input
+set summary [list [slack_line "$mode before"]]
+
+# Slew over the limit at the slow corner, on core cells and macros (the pad
+# pins face the board and are judged against its load). Such a pin hangs on
+# a long wire, most often an SRAM data input whose net runs around its macro;
+# repair_design on extracted parasitics left all twelve of the first pass.
+# Each violator's driving buffer is sized up two steps.
+proc slew_violators {} {
+  set file $::report_dir/eco_${::mode}_slew.rpt
+  report_check_types -max_slew -violators -corner slow > $file
+  set handle [open $file]
+  set pins {}
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin]} {
+      if {![string match u_pad_* $pin]} {
+        lappend pins $pin
+      }
+    }
+  }
+  close $handle
+  return $pins
 }
-set summary [list [slack_line "routed"]]
+
+set buffer_steps {
+  sg13g2_buf_1 sg13g2_buf_4  sg13g2_buf_2 sg13g2_buf_8
+  sg13g2_buf_4 sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_16
+}
+proc upsize_slew_drivers {} {
+  set resized 0
+  foreach name [slew_violators] {
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      set inst [get_cells -of_objects $driver]
+      set master [get_property $inst ref_name]
+      if {[dict exists $::buffer_steps $master]} {
+        replace_cell $inst [dict get $::buffer_steps $master]
+        puts "eco: [get_full_name $inst] $master -> [dict get $::buffer_steps $master] for $name"
+        incr resized
+      } else {
+        puts "eco: $name is driven by [get_full_name $inst] ($master), not a buffer; left to repair_design"
+      }
+    }
+  }
+  return $resized
+}
 
 # ----------------------------------------------------------------------------
 # Snapshot
@@ -69,12 +141,37 @@ set nets_before  [net_state]
 # Repair
 # ----------------------------------------------------------------------------
 
+# Nets that the repair changes are timed on placement estimates (with the
+# corner's wire capacitance), all others on the extracted parasitics, which
+# are read again after the estimate.
 global_route -start_incremental
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+estimate_parasitics -placement
+read_corners $input
+if {$mode eq "func"} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports test_mode]
+  set resized_for_slew [upsize_slew_drivers]
+  # Sizing, pin swaps and cloning first. Moves that merge or build nets
+  # from their global routes stop the session on routes read back from the
+  # guides: buffer removal with GRT-0703 ("no segment ... connects to the
+  # pin position") and rebuffering with RSZ-0074 ("found route to 1 pins,
+  # expected 2"), both on the first pass's database. Buffer removal stays
+  # off; rebuffering runs second, and a stop there keeps what the first
+  # round did.
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_buffer_removal
+  lappend summary [slack_line "$mode sized"]
+  if {[sta::worst_slack_cmd max] < 0} {
+    if {[catch {repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal} message]} {
+      puts "eco: rebuffering stopped: $message"
+      lappend summary "rebuffering stopped: $message"
+    }
+  }
+  repair_timing -hold -hold_margin 0.05
+} else {
+  set resized_for_slew 0
+  repair_timing -hold -hold_margin 0.05
+}
 
 # Only new and resized cells move in legalization
 set changed {}
@@ -130,18 +227,18 @@ dict for {name pins} $nets_after {
 }
 puts "eco: $rerouted nets to route again"
 
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/eco_${mode}_congestion.rpt
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 
-set drc_report $report_dir/eco_drc.rpt
+set drc_report $report_dir/eco_${mode}_drc.rpt
 set detail_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
 detailed_route {*}$detail_args
 
 set rounds 0
-while {[check_antennas -report_file $report_dir/eco_antennas.rpt] > 0 && $rounds < 3} {
+while {[check_antennas -report_file $report_dir/eco_${mode}_antennas.rpt] > 0 && $rounds < 3} {
   repair_antennas sg13g2_antennanp -iterations 1
   detailed_route {*}$detail_args
   incr rounds
@@ -153,7 +250,7 @@ if {[file exists $drc_report]} {
   set violations [regexp -all -line {^\s*violation type:} [read $handle]]
   close $handle
 }
-set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
+set antenna_nets [check_antennas -report_file $report_dir/eco_${mode}_antennas.rpt]
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} { continue }
@@ -164,32 +261,29 @@ foreach net [$block getNets] {
 global_connect
 
 if {$violations > 0 || $antenna_nets > 0 || $unrouted > 0} {
-  write_db $build_dir/5_eco_failed.odb
+  write_db $build_dir/${output}_failed.odb
   error "ECO route left $violations violations, $antenna_nets antenna nets and $unrouted unrouted nets"
 }
-write_db $build_dir/5_eco.odb
+write_db $build_dir/$output.odb
 
 # ----------------------------------------------------------------------------
 # Timing on extracted parasitics
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/5_eco.spef
-}
-lappend summary [slack_line "after ECO"]
+extract_corners $output
+lappend summary [slack_line "$mode after"]
 
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
-  > $report_dir/eco_setup.rpt
+  > $report_dir/eco_${mode}_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
-  > $report_dir/eco_hold.rpt
+  > $report_dir/eco_${mode}_hold.rpt
 
-set report [open $report_dir/eco.rpt w]
+set report [open $report_dir/eco_$mode.rpt w]
 foreach line $summary {
   puts $report $line
 }
 puts $report [format "%-24s %d" "new or resized cells" [llength $changed]]
+puts $report [format "%-24s %d" "sized up for slew" $resized_for_slew]
 puts $report [format "%-24s %d" "nets routed again" $rerouted]
 puts $report [format "%-24s %d" "router violations" $violations]
 puts $report [format "%-24s %d" "antenna nets" $antenna_nets]

@@ -481,6 +481,32 @@ foreach entry [lsort -real -index 0 $dco_pins] {
 }
 puts "DCO port registers placed: $anchors"
 
+# The MCLK mux stands over the DCO's mclk pin, whose view allows 0.1 pF: a
+# mux left to the placer stood 1.5 mm away and loaded the pin with 0.33 pF.
+# The MCLK reset synchronizer stands beside it, at the root of the tree, so
+# that its two flops do not hang on a leaf net of their own across the core.
+set mclk_box [pin_box [[$dco getMaster] findMTerm mclk]]
+set mclk_x   [expr {[lindex $dco_xy 0] + [um [expr {([$mclk_box xMin] + [$mclk_box xMax]) / 2}]]}]
+set mclk_y   [snap_up $halo_y1 $row_height]
+set mclk_cells [list u_core.u_mclk_mux.u_cell u_core.u_rst_mclk.u_bypass.u_cell]
+foreach inst [$block getInsts] {
+  if {[string match {u_core.u_rst_mclk.stage*_q*} [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend mclk_cells [$inst getName]
+  }
+}
+if {[llength $mclk_cells] != 4} {
+  utl::error FLW 30 "MCLK root cells: expected a mux, a bypass mux and two flops, found $mclk_cells"
+}
+foreach name $mclk_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 31 "MCLK root cell $name not found"
+  }
+  set width [um [[$inst getMaster] getWidth]]
+  place_register $inst [expr {$mclk_x - $width / 2}] $mclk_y
+}
+puts "MCLK mux and reset synchronizer placed at x $mclk_x"
+
 # SRAM output registers stand in two rows beyond each macro's pin keep-out,
 # each near its pin. A read leaves about 1.7 ns after the 6.4 ns clock to
 # output, and the output pins allow only 0.06 pF.

@@ -3,10 +3,12 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
 
 set start_time [clock seconds]
 set ::clock_tree_built 1
 load_stage $build_dir/4_cts.odb
+scale_layer_rc
 set block [ord::get_db_block]
 
 set_dont_use $dont_use_cells
@@ -177,12 +179,9 @@ write_db $build_dir/5_route.odb
 # Timing on extracted parasitics
 # ----------------------------------------------------------------------------
 
-# The extracted parasitics reach the timer only through a SPEF file
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/5_route.spef
-}
+# The extracted parasitics reach the timer only through SPEF files, one for
+# each corner (flow/parasitics.tcl)
+extract_corners 5_route
 lappend summary [slack_line "routed"]
 
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
