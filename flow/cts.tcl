@@ -197,6 +197,13 @@ if {$step eq "tree"} {
   # inverter, so that the tree is built above the inverters.
   repair_clock_inverters
 
+  # The MCLK mux stays where the floorplan put it, over the DCO's mclk pin.
+  # Left free, the tree builder moved it to the middle of its 179 sinks,
+  # 1.1 mm away, which loaded the pin with 411 fF (its view allows 100 fF)
+  # and left the MCLK reset synchronizer on 1 mm leaf nets (second pass).
+  set mclk_mux [$block findInst u_core.u_mclk_mux.u_cell]
+  $mclk_mux setPlacementStatus FIRM
+
   # Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters
   # have at most 8 sinks. Buffers 200 um apart and leaf clusters up to
   # 150 um wide gave the core tree its smallest spread (0.50 ns at the slow
@@ -213,6 +220,8 @@ if {$step eq "tree"} {
     -dont_use_dummy_load \
     -no_insertion_delay \
     -repair_clock_nets
+
+  $mclk_mux setPlacementStatus PLACED
 
   # Checkpoint for the second session
   $mclk_out_pin connect [$mclk_out_driver getNet]

@@ -63,24 +63,32 @@ set_false_path -to $tx_outputs
 read_corners $input
 set summary [list [slack_line "$mode before"]]
 
-# Slew over the limit at the slow corner, on core cells and macros (the pad
-# pins face the board and are judged against its load). Such a pin hangs on
-# a long wire, most often an SRAM data input whose net runs around its macro;
-# repair_design on extracted parasitics left all twelve of the first pass.
-# Each violator's driving buffer is sized up two steps.
-proc slew_violators {} {
-  set file $::report_dir/eco_${::mode}_slew.rpt
-  report_check_types -max_slew -violators -corner slow > $file
-  set handle [open $file]
+# Slew or capacitance over the limit at the slow corner, on core cells and
+# macros (the pad pins face the board and are judged against its load).
+# Such a pin hangs on a long wire, most often an SRAM data input whose net
+# runs around its macro; repair_design on extracted parasitics left all
+# twelve of the first pass. A driving buffer is sized up two steps. Any
+# other driver gets a buffer of its own beside its pin, which then drives
+# the wire: sizing a gate there is timed on a placement estimate of the net,
+# which knows nothing of the route, and left a nand4 with 3.05 ns of delay
+# into a 227 um net in the second pass. The DCO's mclk pin (100 fF) is one
+# such driver: the clock tree builder moves the MCLK mux to the middle of
+# its sinks, 1.1 mm away (411 fF in the second pass).
+proc drv_violators {} {
   set pins {}
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin]} {
-      if {![string match u_pad_* $pin]} {
-        lappend pins $pin
+  foreach kind {max_slew max_capacitance} {
+    set file $::report_dir/eco_${::mode}_$kind.rpt
+    report_check_types -$kind -violators -corner slow > $file
+    set handle [open $file]
+    foreach line [split [read $handle] "\n"] {
+      if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin]} {
+        if {![string match u_pad_* $pin] && $pin ni $pins} {
+          lappend pins $pin
+        }
       }
     }
+    close $handle
   }
-  close $handle
   return $pins
 }
 
@@ -90,9 +98,18 @@ set buffer_steps {
 }
 proc upsize_slew_drivers {} {
   set resized 0
-  foreach name [slew_violators] {
-    set pin [get_pins $name]
-    set net [get_nets -of_objects $pin]
+  set inserted 0
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  # The nets are named before any buffer goes in, which renames them
+  set violators {}
+  foreach name [drv_violators] {
+    set net_name [get_full_name [get_nets -of_objects [get_pins $name]]]
+    if {![dict exists $violators $net_name]} {
+      dict set violators $net_name $name
+    }
+  }
+  dict for {net_name name} $violators {
+    set net [get_nets $net_name]
     foreach driver [get_pins -of_objects $net -filter "direction == output"] {
       set inst [get_cells -of_objects $driver]
       set master [get_property $inst ref_name]
@@ -100,12 +117,60 @@ proc upsize_slew_drivers {} {
         replace_cell $inst [dict get $::buffer_steps $master]
         puts "eco: [get_full_name $inst] $master -> [dict get $::buffer_steps $master] for $name"
         incr resized
+      } elseif {[string match sg13g2_buf_16 $master] || [string match sg13g2_IOPad* $master]} {
+        puts "eco: $name is driven by [get_full_name $inst] ($master); left as it is"
       } else {
-        puts "eco: $name is driven by [get_full_name $inst] ($master), not a buffer; left to repair_design"
+        set pin_box [[sta::sta_to_db_pin $driver] getBBox]
+        set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
+                           [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
+        # By its loads: the timer finds no driver on a net that a macro's
+        # output drives (RSZ-3002 on the DCO's mclk)
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_8 -location $location \
+          -buffer_name eco_slew_$inserted -net_name eco_slew_net_$inserted
+        puts "eco: buffer eco_slew_$inserted after [get_full_name $inst] ($master) for $name"
+        incr inserted
       }
     }
   }
-  return $resized
+  return [expr {$resized + $inserted}]
+}
+
+# Clock pins whose slew at the slow corner exceeds 0.20 ns (sign-off holds
+# the typical corner to 150 ps, which reads about 1.2 times lower; at 0.15
+# ns the MCLK transmit leaves came in too) hang on a leaf wire that is too
+# long: in the second pass the MCLK reset
+# synchronizer stood at the DCO while the tree builder had moved its root
+# 1.1 mm away (348 ps typical). The far sinks of each such net get a buffer
+# of their own at their centre.
+set clock_slew_limit 0.20
+proc fix_clock_slew {} {
+  set far {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $::clock_slew_limit} {
+      dict lappend far [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set count 0
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  dict for {net_name pins} $far {
+    set x 0.0
+    set y 0.0
+    set names {}
+    foreach pin $pins {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      lappend names [get_full_name $pin]
+    }
+    set n [llength $pins]
+    insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_8 \
+      -location [list [expr {$x / $n}] [expr {$y / $n}]] \
+      -buffer_name eco_clk_$count -net_name eco_clk_net_$count
+    puts "eco: clock buffer eco_clk_$count on $net_name for $names"
+    incr count
+  }
+  return $count
 }
 
 # ----------------------------------------------------------------------------
@@ -152,6 +217,7 @@ if {$mode eq "func"} {
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports test_mode]
   set resized_for_slew [upsize_slew_drivers]
+  set clock_buffers [fix_clock_slew]
   # Sizing, pin swaps and cloning first. Moves that merge or build nets
   # from their global routes stop the session on routes read back from the
   # guides: buffer removal with GRT-0703 ("no segment ... connects to the
@@ -170,6 +236,7 @@ if {$mode eq "func"} {
   repair_timing -hold -hold_margin 0.05
 } else {
   set resized_for_slew 0
+  set clock_buffers 0
   repair_timing -hold -hold_margin 0.05
 }
 
@@ -283,7 +350,8 @@ foreach line $summary {
   puts $report $line
 }
 puts $report [format "%-24s %d" "new or resized cells" [llength $changed]]
-puts $report [format "%-24s %d" "sized up for slew" $resized_for_slew]
+puts $report [format "%-24s %d" "slew and load fixes" $resized_for_slew]
+puts $report [format "%-24s %d" "clock leaf buffers" $clock_buffers]
 puts $report [format "%-24s %d" "nets routed again" $rerouted]
 puts $report [format "%-24s %d" "router violations" $violations]
 puts $report [format "%-24s %d" "antenna nets" $antenna_nets]

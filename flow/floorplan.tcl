@@ -485,6 +485,7 @@ puts "DCO port registers placed: $anchors"
 # mux left to the placer stood 1.5 mm away and loaded the pin with 0.33 pF.
 # The MCLK reset synchronizer stands beside it, at the root of the tree, so
 # that its two flops do not hang on a leaf net of their own across the core.
+# The clock tree stage holds the mux in place while it builds the tree.
 set mclk_box [pin_box [[$dco getMaster] findMTerm mclk]]
 set mclk_x   [expr {[lindex $dco_xy 0] + [um [expr {([$mclk_box xMin] + [$mclk_box xMax]) / 2}]]}]
 set mclk_y   [snap_up $halo_y1 $row_height]
