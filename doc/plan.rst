@@ -647,6 +647,7 @@ synthesis.
    Macro moved out of row B                          ``u_hist4``           ``u_coef1``                                 placement trial
    Standard cells at RTL freeze                      31,000                42,157                                      first full pass
    Utilization of the final layout                   52%                   58.4% (tree, repair, hold, antenna cells)   first full pass
+   Utilization of the final layout                   52%                   58.3%                                       second full pass
    ================================================  ====================  ==========================================  ======================
 
 The RTL was frozen at commit 0dadeb6, and the first full pass kept the
@@ -654,7 +655,9 @@ core that the floorplan sizes from its netlist: 1,821.6 um on a 2,542 um
 die. Counted as this section counts it, utilization is 52.0% at the
 floorplan and 58.4% on the final layout, since the clock trees, timing
 repair, hold buffers and antenna diodes add 6.4 points. The die area of
-this pass joins the sign-off settings as a goal.
+this pass joins the sign-off settings as a goal. The second full pass
+(run record Second Full Pass) placed the same netlist in the same core and
+reached 58.3% on its final layout.
 
 The unit cell counts of Table 1, the DCO timing of Tables 7 and 10 and the
 receive window of Table 11 are still estimates.

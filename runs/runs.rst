@@ -80,3 +80,23 @@ standard-cell area without filler.
      - fill near wires (fixed after), NW.b1 396, one Metal2 window; LVS 1,716 shorts, clean after the fill fix
      - 955,842 (sign-off count)
      - signoff_first.rst
+   * - second full pass, whole sign-off
+     - 39da0ee (flow), 330bf1d (pending)
+     - GDS with fill and seal ring, sign-off of both modes at three corners: SIGNOFF OPEN, 26 checks pass
+     - −1.94 (sign-off, slow corner)
+     - −12.3
+     - +0.050 (fast corner; ``shift`` met)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 952,473 (sign-off count)
+     - signoff_second.rst
+   * - second pass, ECO of b44f8ec on its routed database
+     - b44f8ec
+     - final database, no GDS; ``signoff --only slack,clocks,electrical,placement,equiv``
+     - −0.596 (sign-off, slow corner)
+     - −10.4
+     - +0.050
+     - n/a
+     - not run
+     - 952,634 (sign-off count)
+     - signoff_second.rst

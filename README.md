@@ -13,35 +13,50 @@ and is implemented flat as one level.
 
 The chip is not signed off. The table gives the specification's targets
 against the latest measured figures, each with the run that made it. The
-first full pass (commit 1ee502a, build folder of the second pass) is
-described in runs/signoff_first.rst.
+second full pass (flow of commit 39da0ee, build folder `build/run3`) is
+described in runs/signoff_second.rst: its whole sign-off run ends SIGNOFF
+OPEN, with 26 checks passing and slack, clocks and electrical open. Its
+ECO, repeated with the scripts of commit b44f8ec on the same routed
+database, was judged by a partial run (`--only slack,clocks,electrical`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV | 8.70 ns, slack >= 0 | −0.41 ns on 95 endpoints (estimator and PLL registers), where the flow's nominal extraction read −0.001 ns | first full pass, sign-off |
-| Hold, both modes, all corners | slack >= 0 | met in `func` at every corner; −0.44 ns in `shift` at the fast corner (ring port to register file, 5 endpoints) | first full pass, sign-off |
-| Transmit and receive budgets | 16 ns and 18 ns | met at every corner; transmit +1.50 ns worst (`tx_fsync[2]`, slow corner) | first full pass, sign-off |
+| Core clock, slow corner with 5% OCV | 8.70 ns, slack >= 0 | −1.94 ns on 31 endpoints (a nand4 into a 227 um net); −0.596 ns on 34 endpoints (crossbar read paths) with the ECO of commit b44f8ec | second full pass, whole sign-off; partial sign-off of the ECO |
+| Hold, both modes, all corners | slack >= 0 | met: +0.050 ns worst (fast corner), `shift` +0.050 ns | second full pass, sign-off |
+| Transmit and receive budgets | 16 ns and 18 ns | met at every corner | second full pass, sign-off |
+| Clock slew, typical corner | 150 ps | 348 ps on the MCLK reset synchronizer; 153.3 ps on one MCLK sink with the ECO of commit b44f8ec | second full pass; partial sign-off of the ECO |
+| Pin loads and slews | Liberty's limits | 411 fF on the DCO's `mclk` (limit 100), 353 fF on a hold cell, one 3.5 ns slew; all met with the ECO of commit b44f8ec | second full pass; partial sign-off of the ECO |
 | Conversion capacity | >= 3,072 ksps | 3,194 ksps | bench `test=workload` |
-| Standard cells | about 31,000 (ceiling 62,000) | 42,157 synthesized (two lanes) | first full pass, synthesis |
-| Utilization, cells and macros over the core | 52% | 52.0% at floorplan, 54.3% placed, 58.4% on the final layout | first full pass |
-| Die | square | 2,542 x 2,542 um, core 1,821.6 x 1,822.0 um | first full pass |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, ports on the bond pads' Metal5 | first full pass |
-| Static IR drop per core rail | 3% | 0.42% on VDD and 0.48% on VSS (5.1 and 5.7 mV) at the workload's power | first full pass, sign-off |
-| AVDD drop at 8 mA from the pad's core-side pin | 2% (24 mV) | 7.5 mV on AVDD and 8.3 mV on AVSS at 8 mA | `make ir-em-check` on the sign-off currents |
-| Current density, every grid segment | within the LEF's DC limits | worst segment at 40.9% of its limit (Metal1 pin of a VDD rail) | `make ir-em-check` |
-| Mutants caught | 85% of 30, 70% of 20 | 90%, 75% | `signoff --only mutants`, commit 0dadeb6 |
-| RTL coverage | 90% lines and branches | 98.9% lines, 97.8% branches | `signoff --only coverage`, commit 0dadeb6 |
-| DRC, LVS, antennas, density | clean | routing clean; antennas clean; LVS clean after the fill fix (1,716 shorts before it); DRC of the first GDS: fill near wires (fixed), NW.b1 396 (fixed in the floorplan after this layout), one Metal2 window under 25% | first full pass, sign-off |
+| Standard cells | about 31,000 (ceiling 62,000) | 42,129 synthesized (two lanes); 58,318 placed (clock trees, repair, hold and antenna cells; no filler) | second full pass, sign-off |
+| Utilization, cells and macros over the core | 52% | 52.0% at floorplan, 54.3% placed, 58.3% on the final layout | second full pass |
+| Die | square | 2,542 x 2,542 um, core 1,821.6 x 1,822.0 um | second full pass |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, ports on the bond pads' Metal5 | second full pass |
+| Power at the workload | | 98.43 mW (pads 36.7 mW, clock 25.5 mW, DCO 10.0 mW) | second full pass, sign-off |
+| Static IR drop per core rail | 3% | 0.38% on VDD and 0.61% on VSS (4.6 and 7.3 mV) | second full pass, sign-off |
+| AVDD drop at 8 mA from the pad's core-side pin | 2% (24 mV) | 7.5 mV on AVDD and 8.3 mV on AVSS at 8 mA | `make ir-em-check` on the second pass's sign-off currents |
+| Current density, every grid segment | within the LEF's DC limits | worst segment at 57.1% of its limit (Metal3 of AVSS) | `make ir-em-check`, second full pass |
+| Mutants caught | 85% of 30, 70% of 20 | 90%, 75% | second full pass, sign-off |
+| RTL coverage | 90% lines and branches | 98.9% lines, 97.8% branches | second full pass, sign-off |
+| DRC, LVS, antennas, density | clean | all pass: 863 rules and density, LVS 27 of 27 items, antennas, routing | second full pass, sign-off |
+| Equivalence to the synthesized netlist and to the RTL | proved | both pass | second full pass, sign-off |
 
 ## Status
 
 Closed: the specification (doc/), the reference model, the RTL (frozen,
 see below), the self-checking bench (eleven runs), constraints for `func`
 and `shift`, and the flow from synthesis through scan stitching, clock
-trees, routing, an ECO stage on extracted parasitics, filler, fill, seal
-ring and GDS. `make signoff` runs the whole sign-off and the project's own
-checks. Every open item of the sign-off command is listed with its figure
-in `signoff/pending`.
+trees, routing, an ECO stage on extracted parasitics in both modes,
+filler, fill, seal ring and GDS. The flow times the slow corner with 1.12
+times the extracted capacitance and the fast one with 0.88 times, as
+sign-off's parasitics do; its slack after the ECO equalled sign-off's to
+the picosecond in the second pass. `make signoff` runs the whole sign-off
+and the project's own checks. Every open item of the sign-off command is
+listed with its figure in `signoff/pending`.
+
+The project's own layout check holds the final layout's utilization to
+the plan's 52% +/- 3 and fails on it (58.3%): the plan sizes the core at
+RTL freeze, where the floorplan gives 52.0%, and the tree, timing repair,
+hold buffers and antenna diodes add the rest. This stays a listed miss.
 
 The RTL is frozen at commit 0dadeb6. Its last two changes were asked for
 by timing reports of the first routed chips: the crossbar's bank select
@@ -65,7 +80,7 @@ nothing: both pads carry only the DCO's supply.
 | `rtl/` | SystemVerilog, one module per file; `hearthstone` is the chip top |
 | `tb/` | self-checking chip testbench |
 | `model/` | reference model and prototype generator |
-| `views/` | DCO views written for the analog team (LEF, Liberty, model) |
+| `views/` | DCO views (LEF, Liberty, model), the bond pad's Liberty and model, and the analog pad's simulation model |
 | `constraints/` | SDC by mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make rules |
 | `checks/` | the project's own checks (floorplan, scan shift, four-state reset, IR and current density) |
