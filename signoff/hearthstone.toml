@@ -219,13 +219,6 @@ names  = ["scan_lockup_*"]
 reason = "scan lockup latches where a chain passes from one clock tree to another on the same edge; transparent while the launching clock is low"
 
 # ----------------------------------------------------------------------------
-# Floorplan at RTL freeze: the 2,542 um square die of the frozen netlist
-# ----------------------------------------------------------------------------
-[[goal]]
-figure = "die_area_um2"
-max    = 6461764
-
-# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 # The DCO draws 8 mA from AVDD at 1.2 V
