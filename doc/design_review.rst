@@ -12,6 +12,8 @@ requirement was eased. Rows C1 to C6 come from later reviews of the
 interface decisions, in which each case held once the fix was made. Row A1
 comes from the review of a later architecture change, the move of a
 coefficient macro out of row B, whose failing case is a placement trial.
+Rows A2 and A3 come from the review of two pipeline changes made for
+timing closure, whose failing cases are timing reports of routed chips.
 Bench runs are named test=NAME, and flow runs by the check that covers
 them.
 Table 1 gives the findings.
@@ -212,3 +214,32 @@ Table 1 gives the findings.
        then 0. Lane 1 registers the captured word again at the same stage
        as lane 0, so its latency is unchanged.
      - floorplan check in CI, global-route overflow at placement
+   * - A2
+     - The register file answered a read in one core cycle from sources
+       all over the die. On the second full pass the read missed setup by
+       1.94 ns (``u_core.u_regs.addr_q`` to ``u_core.u_regs.ack_rdata_q``,
+       a nand4 into a 227 um net and two hold delay cells).
+     - moderate
+     - The read data takes two cycles: the first selects within three
+       groups (settings, unit status and counters, slot table) and
+       registers each, the second merges them. The acknowledge toggle and
+       the error flag still change in the first cycle, because the ring
+       allows 8 of its cycles for the whole access and runs on the core
+       clock in test mode. The data follows one core cycle behind the
+       toggle, while the toggle is still in the ring's synchronizer.
+     - test=ring (every readable register read back to back), test=resets
+       (a read in the first packet after each reset), test=test_mode
+       (reads with the ring on the core clock), sign-off slack
+   * - A3
+     - The crossbar compared each lane's tag with the selected bank's word
+       in the select cycle, so the tag went out to eight far bank
+       registers and the match came back in one cycle. With the ECO the
+       read return still missed setup by 0.596 ns
+       (``u_core.u_xbar.tag_pipe_q`` to ``u_core.u_xbar.rd_data_q``).
+     - moderate
+     - Each bank compares its captured word with every lane's tag as the
+       word enters its far register, one cycle earlier, and the match
+       travels back with the word. The latency and the lane schedule are
+       unchanged.
+     - test=workload (sine fit of every slot), test=tag_wrap (taps with a
+       stale tag read as zero), test=fade, sign-off slack

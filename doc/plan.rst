@@ -181,6 +181,13 @@ is bounded by one period of the faster clock. Table 5 lists the crossings.
    Word clock input ``wclk_in``                board             ``clk_core``      ``sync_2ff``, rising edge detected
    ==========================================  ================  ================  ==========================================
 
+The register file answers a ring request in two core cycles. The
+acknowledge toggle and the error flag change in the first, and the read
+data, which is gathered from every unit, follows in the second. The ring
+takes the answer no earlier than two of its own edges after the toggle
+changes, so the data has settled by then, even in test mode, where the ring
+runs on the core clock.
+
 The DCO period count is not a crossing in timing terms. The DCO registers it
 on ``clk_core`` in Gray code, and ``dco_port`` captures it (section 4).
 
@@ -298,7 +305,9 @@ the 8.70 ns period.
 About 1.7 ns cannot carry a route across the lane channel, so every macro
 output is registered at its pin edge and feeds nothing else. The bank
 crossbar adds one more register stage for every bank, so the read latency is
-the same for all eight.
+the same for all eight. Each bank's tag check is made as the word enters
+that stage, against the tag of each lane, so the select that follows only
+chooses a word and its match.
 
 5.2 DCO port
 ------------

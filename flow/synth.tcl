@@ -63,6 +63,12 @@ opt_clean
 # one flop that cannot sit beside all four pads.
 setattr -set keep 1 t:sg13g2_IOPadOut* {%ci1:+[c2p]} %ci1 {t:$*dff*} %i
 
+# Both lanes start each round with the same phase, so their branch and
+# fraction registers would merge as well, and one lane would then read them
+# from across the crossbar (0.36 ns of setup on the third pass).
+setattr -set keep 1 {w:u_core.u_lane*.branch_q w:u_core.u_lane*.fraction_* w:u_core.u_lane*.half_q} \
+  {%ci1:+[Q]} {t:$*dff*} %i
+
 synth -top $top -flatten -extra-map $carry_map -noabc -run coarse:check
 
 # Undriven and multiply driven nets, before setundef ties them off

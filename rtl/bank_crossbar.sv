@@ -387,11 +387,12 @@ module bank_crossbar #(
     end
   end
 
-  // Request fields follow the read through the bank register, the macro,
-  // the capture register and the far register.
+  // Request fields follow the read through the bank register, the macro
+  // and the capture register. The tag stops there: it is compared beside
+  // each bank's far register.
   logic [4*LANES-1:0]  req_pipe_q;
   logic [12*LANES-1:0] bank_pipe_q;
-  logic [32*LANES-1:0] tag_pipe_q;
+  logic [24*LANES-1:0] tag_pipe_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -406,19 +407,31 @@ module bank_crossbar #(
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       bank_pipe_q[12*lane +: 12] <= {bank_pipe_q[12*lane +: 9], rd_bank[3*lane +: 3]};
-      tag_pipe_q[32*lane +: 32]  <= {tag_pipe_q[32*lane +: 24], rd_tag[8*lane +: 8]};
+      tag_pipe_q[24*lane +: 24]  <= {tag_pipe_q[24*lane +: 16], rd_tag[8*lane +: 8]};
     end
   end
 
-  // Bank select and tag check. A word with another tag, or a cycle without
-  // a request in the window, gives a zero sample.
-  //
-  // The banks' far registers lie across the die, so the select is decoded
-  // one cycle ahead into a one-hot register, and each bank's tag is compared
-  // beside its select rather than after it. The word and its match are then
-  // AND-OR selections of the same depth. The latency is unchanged:
-  // bank_sel_q holds the decode of the bank that bank_pipe_q would hold in
-  // its top field.
+  // Tag check at the far registers. Each bank compares its captured word
+  // with the tag of every lane as the word enters its far register, so the
+  // tag crosses the die one cycle ahead of the word and the match returns
+  // with it. A comparison in the select cycle crossed the die twice and
+  // missed setup by 0.6 ns.
+  logic [8*LANES-1:0] bank_match_q;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int b = 0; b < 8; b++) begin
+        bank_match_q[8*lane + b] <= (bank_rdata[32*b +: 8] == tag_pipe_q[24*lane + 16 +: 8]);
+      end
+    end
+  end
+
+  // Bank select. A word with another tag, or a cycle without a request in
+  // the window, gives a zero sample. The select is decoded one cycle ahead
+  // into a one-hot register, so the word and its match are AND-OR
+  // selections of the same depth. The latency is unchanged: bank_sel_q
+  // holds the decode of the bank that bank_pipe_q would hold in its top
+  // field.
   logic [8*LANES-1:0]  bank_sel_q;
   logic [24*LANES-1:0] rd_data_q;
 
@@ -438,8 +451,7 @@ module bank_crossbar #(
       match = 1'b0;
       for (int b = 0; b < 8; b++) begin
         word  = word | ({32{bank_sel_q[8*lane + b]}} & bank_data_q[32*b +: 32]);
-        match = match | (bank_sel_q[8*lane + b] &&
-                         (bank_data_q[32*b +: 8] == tag_pipe_q[32*lane + 24 +: 8]));
+        match = match | (bank_sel_q[8*lane + b] && bank_match_q[8*lane + b]);
       end
       if (req_pipe_q[4*lane + 3] && match) begin
         rd_data_q[24*lane +: 24] <= word[31:8];

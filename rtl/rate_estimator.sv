@@ -44,6 +44,20 @@ module rate_estimator (
   localparam int          CORRECTION_SHIFT = 4;
 
   // ==========================================================================
+  // Settings
+  // ==========================================================================
+
+  // Local copies of the register file's timeout and tolerance, which stands
+  // across the die. A write takes effect one cycle later.
+  logic [15:0] timeout_q;
+  logic [15:0] tolerance_q;
+
+  always_ff @(posedge clk) begin
+    timeout_q   <= est_timeout;
+    tolerance_q <= est_tolerance;
+  end
+
+  // ==========================================================================
   // Frame event timing
   // ==========================================================================
 
@@ -68,7 +82,7 @@ module rate_estimator (
 
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
-      stream_timeout[s] = seen_q[s] && (age_q[s] >= est_timeout);
+      stream_timeout[s] = seen_q[s] && (age_q[s] >= timeout_q);
       stream_restart[s] = stream_reset[s] || stream_timeout[s];
     end
   end
@@ -419,7 +433,7 @@ module rate_estimator (
   logic        in_window_q;
   logic [28:0] window;
 
-  assign window = {9'd0, est_tolerance, 4'hF};
+  assign window = {9'd0, tolerance_q, 4'hF};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -367,7 +367,6 @@ module reg_file #(
   logic [31:0] slot_word;
   logic [31:0] status_word;
   logic [23:0] est_period_word;
-  logic [31:0] read_word;
 
   assign est_period_word = est_period[24*addr_q[1:0] +: 24];
 
@@ -377,29 +376,64 @@ module reg_file #(
   assign status_word = {16'd0, run_q, ref_select, pll_alarm, pll_holdover, pll_lock,
                         ref_valid, port_valid};
 
-  // Hits are exclusive, so the sources are merged as an AND-OR tree
-  assign read_word = ({32{hit_id}}            & CHIP_ID)
-                   | ({32{hit_reset}}         & {25'd0, reset_q})
-                   | ({32{hit_control}}       & {29'd0, divider_q, run_q})
-                   | ({32{hit_error}}         & {24'd0, error_q})
-                   | ({32{hit_status}}        & status_word)
+  // The read data takes two cycles. The first selects within three groups
+  // and registers each, the second merges the groups. The sources lie all
+  // over the die, and one cycle did not reach them all. The acknowledge
+  // toggle still flips in the first cycle, because the ring allows 8 of its
+  // cycles for the whole access, and in test mode the ring runs on the core
+  // clock. The data follows one core cycle later, while the toggle is still
+  // in the ring's synchronizer.
+  logic [31:0] control_word;
+  logic [31:0] unit_word;
+
+  // Hits are exclusive, so the sources are merged as AND-OR trees
+  assign control_word = ({32{hit_id}}            & CHIP_ID)
+                      | ({32{hit_reset}}         & {25'd0, reset_q})
+                      | ({32{hit_control}}       & {29'd0, divider_q, run_q})
+                      | ({32{hit_error}}         & {24'd0, error_q})
+                      | ({32{hit_pll_priority}}  & {17'd0, priority_q})
+                      | ({32{hit_pll_nominal}}   & {8'd0, nominal_q})
+                      | ({32{hit_pll_tolerance}} & {16'd0, tolerance_q})
+                      | ({32{hit_pll_gains}}     & {19'd0, int_shift_q, 3'd0, prop_shift_q})
+                      | ({32{hit_pll_lock}}      & {16'd0, lock_count_q, lock_threshold_q})
+                      | ({32{hit_est_timeout}}   & {16'd0, timeout_q})
+                      | ({32{hit_est_tolerance}} & {16'd0, est_tolerance_q});
+
+  assign unit_word = ({32{hit_status}}        & status_word)
                    | ({32{hit_load_samples}}  & load_samples)
                    | ({32{hit_load_cycles}}   & load_cycles)
                    | ({32{hit_frames}}        & frames)
-                   | ({32{hit_pll_priority}}  & {17'd0, priority_q})
-                   | ({32{hit_pll_nominal}}   & {8'd0, nominal_q})
-                   | ({32{hit_pll_tolerance}} & {16'd0, tolerance_q})
-                   | ({32{hit_pll_gains}}     & {19'd0, int_shift_q, 3'd0, prop_shift_q})
                    | ({32{hit_pll_tune}}      & {8'd0, pll_tune})
                    | ({32{hit_pll_phase}}     & {{16{pll_phase[15]}}, pll_phase})
-                   | ({32{hit_pll_lock}}      & {16'd0, lock_count_q, lock_threshold_q})
-                   | ({32{hit_est_timeout}}   & {16'd0, timeout_q})
-                   | ({32{hit_est_tolerance}} & {16'd0, est_tolerance_q})
-                   | ({32{hit_est_period}}    & {8'd0, est_period_word})
-                   | ({32{hit_slot}}          & slot_word);
+                   | ({32{hit_est_period}}    & {8'd0, est_period_word});
 
-  // The answer is complete when the toggle flips, and stays until the next
-  // request, which the ring issues only after seeing this toggle.
+  // Group registers
+  logic        read_valid_q;
+  logic        read_ok_q;
+  logic [31:0] control_word_q;
+  logic [31:0] unit_word_q;
+  logic [31:0] slot_word_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid_q   <= 1'b0;
+      read_ok_q      <= 1'b0;
+      control_word_q <= '0;
+      unit_word_q    <= '0;
+      slot_word_q    <= '0;
+    end else begin
+      read_valid_q <= access_q;
+      if (access_q) begin
+        read_ok_q      <= is_read && !bad_access;
+        control_word_q <= control_word;
+        unit_word_q    <= unit_word;
+        slot_word_q    <= {32{hit_slot}} & slot_word;
+      end
+    end
+  end
+
+  // Answer. The ring issues the next request only after it has seen the
+  // toggle, so the answer stays until then.
   logic        ack_toggle_q;
   logic [31:0] ack_rdata_q;
   logic        ack_err_q;
@@ -407,12 +441,18 @@ module reg_file #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ack_toggle_q <= 1'b0;
-      ack_rdata_q  <= '0;
       ack_err_q    <= 1'b0;
     end else if (access_q) begin
       ack_toggle_q <= !ack_toggle_q;
-      ack_rdata_q  <= (is_read && !bad_access) ? read_word : 32'd0;
       ack_err_q    <= bad_access || refused_reset || refused_run;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_rdata_q <= '0;
+    end else if (read_valid_q) begin
+      ack_rdata_q <= read_ok_q ? (control_word_q | unit_word_q | slot_word_q) : 32'd0;
     end
   end
 
