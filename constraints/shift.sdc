@@ -85,3 +85,16 @@ set_false_path -hold -from $functional_inputs
 set functional_outputs [get_ports {tx_bclk[*] tx_fsync[*] tx_data[*] mclk_out wclk_out status_* ring_dout}]
 set_max_delay -ignore_clock_latency 40.0 -to $functional_outputs
 set_false_path -hold -to $functional_outputs
+
+# ----------------------------------------------------------------------------
+# Functional data pins
+# ----------------------------------------------------------------------------
+
+# Every register is a scan register, and scan_en selects its scan input, so
+# no register samples its D pin during shift. The kit's views give D a hold
+# check in every state, which the repair would meet with delay on nets that
+# the functional paths share. Hold on D is therefore not checked here. The
+# scan shift simulation, which shifts patterns through all four chains with
+# scan_en at 1, fails if any register took D.
+set scan_registers [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*"]
+set_false_path -hold -to [get_pins -of_objects $scan_registers -filter "lib_pin_name == D"]

@@ -20,9 +20,9 @@ cts: $(PNR_DIR)/4_cts.odb
 # Three sessions: the tree is read back from disk before it is timed, and
 # scan shift hold is repaired with its own constraints
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_place.odb $(call stamp,cts)
-	$(PNR_RUN) CTS_STEP=tree $(OPENROAD) flow/cts.tcl 2>&1 | tee $(PNR_DIR)/logs/4_1_tree.log
-	$(PNR_RUN) CTS_STEP=repair $(OPENROAD) flow/cts.tcl 2>&1 | tee $(PNR_DIR)/logs/4_2_repair.log
-	$(PNR_RUN) CTS_STEP=shift $(OPENROAD) flow/cts.tcl 2>&1 | tee $(PNR_DIR)/logs/4_3_shift.log
+	$(call keep_previous,4_1_tree) $(PNR_RUN) CTS_STEP=tree $(OPENROAD) flow/cts.tcl 2>&1 | tee $(PNR_DIR)/logs/4_1_tree.log
+	$(call keep_previous,4_2_repair) $(PNR_RUN) CTS_STEP=repair $(OPENROAD) flow/cts.tcl 2>&1 | tee $(PNR_DIR)/logs/4_2_repair.log
+	$(call keep_previous,4_3_shift) $(PNR_RUN) CTS_STEP=shift $(OPENROAD) flow/cts.tcl 2>&1 | tee $(PNR_DIR)/logs/4_3_shift.log
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -33,7 +33,7 @@ STAMP_INPUTS_route := flow/common.tcl flow/parasitics.tcl flow/route.tcl constra
 route: $(PNR_DIR)/5_route.odb
 
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/4_cts.odb $(call stamp,route)
-	$(PNR_RUN) $(OPENROAD) flow/route.tcl 2>&1 | tee $(PNR_DIR)/logs/5_route.log
+	$(call keep_previous,5_route) $(PNR_RUN) $(OPENROAD) flow/route.tcl 2>&1 | tee $(PNR_DIR)/logs/5_route.log
 
 # ----------------------------------------------------------------------------
 # Repair on extracted parasitics
@@ -44,10 +44,12 @@ STAMP_INPUTS_eco := flow/common.tcl flow/parasitics.tcl flow/eco.tcl constraints
 
 eco: $(PNR_DIR)/5_eco.odb
 
-# Two sessions: the functional mode, then hold in scan shift mode
+# Three sessions: two rounds in the functional mode, the second on the
+# first's extraction, then hold in scan shift mode
 $(PNR_DIR)/5_eco.odb: $(PNR_DIR)/5_route.odb $(call stamp,eco)
-	$(PNR_RUN) ECO_MODE=func $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PNR_DIR)/logs/5_eco_func.log
-	$(PNR_RUN) ECO_MODE=shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PNR_DIR)/logs/5_eco_shift.log
+	$(call keep_previous,5_eco_func) $(PNR_RUN) ECO_MODE=func $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PNR_DIR)/logs/5_eco_func.log
+	$(call keep_previous,5_eco_func2) $(PNR_RUN) ECO_MODE=func2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PNR_DIR)/logs/5_eco_func2.log
+	$(call keep_previous,5_eco_shift) $(PNR_RUN) ECO_MODE=shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PNR_DIR)/logs/5_eco_shift.log
 
 # ----------------------------------------------------------------------------
 # Final database, DEF and netlist
@@ -56,7 +58,7 @@ $(PNR_DIR)/5_eco.odb: $(PNR_DIR)/5_route.odb $(call stamp,eco)
 STAMP_INPUTS_finish := flow/common.tcl flow/finish.tcl
 
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_eco.odb $(call stamp,finish)
-	$(PNR_RUN) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(PNR_DIR)/logs/6_finish.log
+	$(call keep_previous,6_finish) $(PNR_RUN) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(PNR_DIR)/logs/6_finish.log
 
 $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.keepouts: $(PNR_DIR)/6_final.odb
 
@@ -83,7 +85,7 @@ STAMP_INPUTS_gds := flow/stream.py flow/fill.py checks/fill_check.py views/asrc_
 final gds: $(PNR_DIR)/6_final.gds
 
 $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.keepouts $(call stamp,gds)
-	set -o pipefail; mkdir -p $(PNR_DIR)/logs; { \
+	$(call keep_previous,6_gds) set -o pipefail; mkdir -p $(PNR_DIR)/logs; { \
 	  $(PYTHON_EXE) flow/stream.py --def $(PNR_DIR)/6_final.def --top hearthstone \
 	    --lyt $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
 	    --lef $(STREAM_LEFS) --gds $(STREAM_GDS) --empty $(STREAM_EMPTY) \

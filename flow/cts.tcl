@@ -207,15 +207,21 @@ if {$step eq "tree"} {
   # Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters
   # have at most 8 sinks. Buffers 200 um apart and leaf clusters up to
   # 150 um wide gave the core tree its smallest spread (0.50 ns at the slow
-  # corner against 0.67 to 0.77 ns for 100 um and 60 um). The builder's own
-  # balancing of macro against register trees is turned off, since it stops
-  # on the bit clock mux, and the macros are hung by hand.
+  # corner against 0.67 to 0.77 ns for 100 um and 60 um). Buffers 400 um
+  # apart took 0.5 ns off the mean insertion but widened the spread by
+  # 0.28 ns, for the same worst slack after repair (runs record Closure
+  # Runs). Left to itself the builder drives every leaf cluster with a
+  # buf_16; a buf_8 gives the same arrivals there at half the area and
+  # input load. The builder's own balancing of macro against register
+  # trees is turned off, since it stops on the bit clock mux, and the
+  # macros are hung by hand.
   clock_tree_synthesis \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -root_buf sg13g2_buf_16 \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
     -sink_clustering_max_diameter 150 \
+    -sink_clustering_buffer sg13g2_buf_8 \
     -distance_between_buffers 200 \
     -dont_use_dummy_load \
     -no_insertion_delay \

@@ -2,13 +2,21 @@
 # eco.tcl  Timing repair on extracted parasitics of the routed chip
 # ============================================================================
 #
-# Two sessions, as ECO_MODE says. "func" repairs slew, setup and hold in the
-# functional mode on 5_route.odb and writes 5_eco_func.odb; "shift" reads
-# that with the scan shift constraints, repairs hold there and writes
-# 5_eco.odb. One session cannot time both modes: the first full pass left
-# shift-mode hold at -0.44 ns after an ECO in the functional mode alone.
-# Each session routes its changes and extracts the result, with the
-# capacitance of each corner scaled as in sign-off (flow/parasitics.tcl).
+# Three sessions, as ECO_MODE says. "func" repairs slew, setup and hold in
+# the functional mode on 5_route.odb and writes 5_eco_func.odb. "func2"
+# repeats that on 5_eco_func.odb and its extracted parasitics, and writes
+# 5_eco_func2.odb. "shift" reads that with the scan shift constraints,
+# repairs hold there and writes 5_eco.odb. One session cannot time both
+# modes: the first full pass left shift-mode hold at -0.44 ns after an ECO
+# in the functional mode alone. Each session routes its changes and
+# extracts the result, with the capacitance of each corner scaled as in
+# sign-off (flow/parasitics.tcl).
+#
+# A round times the nets that it changes on placement estimates, which knew
+# nothing of the detours that the router then took: the second pass read
+# +0.066 ns there and -1.94 ns on extraction. The second round starts from
+# the first round's extraction, so the last repair is judged on extracted
+# parasitics of its own input, and the run ends on extraction of its result.
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
@@ -21,12 +29,16 @@ switch $mode {
     set input  5_route
     set output 5_eco_func
   }
+  func2 {
+    set input  5_eco_func
+    set output 5_eco_func2
+  }
   shift {
     set sdc_file $project_root/constraints/shift.sdc
-    set input  5_eco_func
+    set input  5_eco_func2
     set output 5_eco
   }
-  default { utl::error FLW 50 "ECO_MODE must be func or shift, not $mode" }
+  default { utl::error FLW 50 "ECO_MODE must be func, func2 or shift, not $mode" }
 }
 load_stage $build_dir/$input.odb
 scale_layer_rc
@@ -35,7 +47,7 @@ set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 set_max_fanout $max_fanout [current_design]
 set_propagated_clock [all_clocks]
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
   # Scan enable stays free, so that the shift paths get hold repair too
   unset_case_analysis [get_ports scan_en]
 }
@@ -136,21 +148,26 @@ proc upsize_slew_drivers {} {
   return [expr {$resized + $inserted}]
 }
 
-# Clock pins whose slew at the slow corner exceeds 0.20 ns (sign-off holds
+# Clock pins whose slew at the slow corner exceeds 0.18 ns (sign-off holds
 # the typical corner to 150 ps, which reads about 1.2 times lower; at 0.15
 # ns the MCLK transmit leaves came in too) hang on a leaf wire that is too
-# long: in the second pass the MCLK reset
-# synchronizer stood at the DCO while the tree builder had moved its root
-# 1.1 mm away (348 ps typical). The far sinks of each such net get a buffer
-# of their own at their centre.
-set clock_slew_limit 0.20
-proc fix_clock_slew {} {
+# long: in the second pass the MCLK reset synchronizer stood at the DCO
+# while the tree builder had moved its root 1.1 mm away (348 ps typical).
+# The far sinks of each such net get a buffer of their own at their centre.
+# With 0.20 ns one transmit divider register kept 153 ps typical.
+set clock_slew_limit 0.18
+proc slow_clock_pins {} {
   set far {}
   foreach pin [all_registers -clock_pins] {
     if {[get_property $pin slew_max] > $::clock_slew_limit} {
       dict lappend far [get_full_name [get_nets -of_objects $pin]] $pin
     }
   }
+  return $far
+}
+
+proc fix_clock_slew {} {
+  set far [slow_clock_pins]
   set count 0
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   dict for {net_name pins} $far {
@@ -199,6 +216,23 @@ proc net_state {} {
   return $state
 }
 
+# A second round, or the shift session, with nothing to repair passes its
+# input on unchanged, since a detailed route with no change still takes
+# about ten minutes (784 s for the third pass's shift session).
+if {$mode ne "func" && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && \
+    [llength [drv_violators]] == 0 && [dict size [slow_clock_pins]] == 0} {
+  write_db $build_dir/$output.odb
+  foreach suffix {"" _slow _fast} {
+    file copy -force $build_dir/$input$suffix.spef $build_dir/$output$suffix.spef
+  }
+  set report [open $report_dir/eco_$mode.rpt w]
+  puts $report [lindex $summary 0]
+  puts $report "nothing to repair: input passed on unchanged"
+  puts $report [format "%-24s %d s" "run time" [expr {[clock seconds] - $start_time}]]
+  close $report
+  exit
+}
+
 set cells_before [cell_state]
 set nets_before  [net_state]
 
@@ -212,7 +246,7 @@ set nets_before  [net_state]
 global_route -start_incremental
 estimate_parasitics -placement
 read_corners $input
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports test_mode]

@@ -31,6 +31,26 @@ proc snap_down {value grid} {
 # Chains are stitched after global placement.
 scan_replace
 
+# The DCO's tuning strobe is held low in test mode by the logic ahead of its
+# launch register, which holds only while that register shifts no chain
+# data. As a scan flop it would strobe random words into the DCO during
+# shift, so it goes back to the plain flop that synthesis chose.
+set plain_master [[ord::get_db] findMaster sg13g2_dfrbpq_1]
+foreach inst [$block getInsts] {
+  if {![string match u_core.u_dcoport.strobe_launch_q* [$inst getName]]} { continue }
+  set name [$inst getName]
+  set nets {}
+  foreach pin {CLK D Q RESET_B} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set plain [odb::dbInst_create $block $plain_master $name]
+  dict for {pin net} $nets {
+    [$plain findITerm $pin] connect $net
+  }
+  puts "kept out of scan: $name"
+}
+
 set scan_enable [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
 set scan_flops 0
 foreach inst [$block getInsts] {
@@ -47,9 +67,11 @@ puts "scan flops: $scan_flops"
 # Core and die size
 # ----------------------------------------------------------------------------
 
-# The core is sized from the netlist for 52% utilization, counting standard
-# cells (scan flops included) and macros, without filler or decap.
-set utilization 0.52
+# The core was sized at RTL freeze for 52% utilization, counting standard
+# cells (scan flops included) and macros, without filler or decap. That
+# gave a 2,542 um die, which is now a locked limit, so later netlists keep
+# the outline and their utilization at the floorplan is what moves.
+set frozen_die 2542
 set cell_area   0.0
 set macro_area  0.0
 foreach inst [$block getInsts] {
@@ -61,7 +83,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
 
 # Seal ring offset, bond pad and pad cell, then a gap for the core ring
 set seal_offset   70.0
@@ -75,7 +96,8 @@ set io_depth      [expr {$seal_offset + $bondpad_size + $pad_height}]
 # in y, so that sites and rows line up with the 0.48 x 0.42 um tracks.
 set site_width   0.48
 set row_height   3.78
-set die_side     [expr {int(ceil($core_side + 2 * ($io_depth + $pad_to_core)))}]
+set die_side     $frozen_die
+set core_side    [expr {$die_side - 2 * ($io_depth + $pad_to_core)}]
 set core_x       [snap_down [expr {($die_side - $core_side) / 2}] $site_width]
 set core_y       [snap_down [expr {($die_side - $core_side) / 2}] $row_height]
 set core_width   [snap_down [expr {$die_side - 2 * $core_x}] $site_width]

@@ -139,6 +139,61 @@ repair_slew_and_fanout
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 
+# repair_tie_fanout gives every tied pin a tie cell of its own, some 4,100
+# on the third pass, most of them holding the reset pins of registers that
+# have no reset. Neighbouring tie cells of one kind are merged, up to the
+# fanout limit within tie_reach of the first.
+set tie_reach 20.0
+
+proc merge_tie_cells {master_name} {
+  set ties {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lassign [$inst getLocation] x y
+      lappend ties [list $x $y $inst]
+    }
+  }
+  set ties  [lsort -integer -index 0 $ties]
+  set reach [expr {round($::tie_reach * $::dbu)}]
+  set count [llength $ties]
+  set taken [dict create]
+  set removed 0
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $ties $i] x y keeper
+    if {[dict exists $taken $keeper]} { continue }
+    dict set taken $keeper 1
+    set keeper_net [[lindex [lmap iterm [$keeper getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+    set loads [llength [$keeper_net getITerms]]
+    incr loads -1
+    for {set j [expr {$i + 1}]} {$j < $count && $loads < $::max_fanout} {incr j} {
+      lassign [lindex $ties $j] other_x other_y other
+      if {$other_x - $x > $reach} { break }
+      if {[dict exists $taken $other] || abs($other_y - $y) > $reach} { continue }
+      set other_net [[lindex [lmap iterm [$other getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+      set other_loads {}
+      foreach iterm [$other_net getITerms] {
+        if {[$iterm getInst] ne $other} {
+          lappend other_loads $iterm
+        }
+      }
+      if {$loads + [llength $other_loads] > $::max_fanout} { continue }
+      foreach iterm $other_loads {
+        $iterm disconnect
+        $iterm connect $keeper_net
+      }
+      incr loads [llength $other_loads]
+      dict set taken $other 1
+      odb::dbInst_destroy $other
+      odb::dbNet_destroy $other_net
+      incr removed
+    }
+  }
+  utl::info FLW 15 "$master_name: $removed of $count tie cells merged into neighbours"
+}
+
+merge_tie_cells sg13g2_tielo
+merge_tie_cells sg13g2_tiehi
+
 # A setup pass here takes about a minute and turns the fanout trees that
 # repair_design builds into sized ones, so that the estimate below shows
 # the paths that the floorplan sets rather than the buffering. Its moves

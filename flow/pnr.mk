@@ -6,6 +6,16 @@ PNR_DIR  := $(BUILD)/pnr
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 PNR_RUN  := set -o pipefail; mkdir -p $(PNR_DIR)/logs; BUILD_DIR=$(PNR_DIR) NETLIST=$(SYNTH_DIR)/hearthstone.v
 
+# A stage that runs again first moves the log of its last run, with a copy
+# of the reports as they stood, into previous/, so that a run record that
+# cites them stays true.
+define keep_previous
+if [ -e $(PNR_DIR)/logs/$(1).log ]; then \
+  previous=$(PNR_DIR)/previous/$(1)-$$(date -r $(PNR_DIR)/logs/$(1).log +%Y%m%d-%H%M%S); \
+  mkdir -p $$previous && mv $(PNR_DIR)/logs/$(1).log $$previous/ && cp -a $(PNR_DIR)/reports $$previous/; \
+fi;
+endef
+
 .PHONY: check-floorplan check-floorplan-selftest
 
 # ----------------------------------------------------------------------------
@@ -18,7 +28,7 @@ STAMP_INPUTS_floorplan := flow/common.tcl flow/floorplan.tcl views/asrc_dco.lef 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 
 $(PNR_DIR)/1_floorplan.odb: $(SYNTH_DIR)/hearthstone.v $(call stamp,floorplan)
-	$(PNR_RUN) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(PNR_DIR)/logs/1_floorplan.log
+	$(call keep_previous,1_floorplan) $(PNR_RUN) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(PNR_DIR)/logs/1_floorplan.log
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -29,7 +39,7 @@ STAMP_INPUTS_pdn := flow/common.tcl flow/pdn.tcl
 pdn: $(PNR_DIR)/2_pdn.odb
 
 $(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/1_floorplan.odb $(call stamp,pdn)
-	$(PNR_RUN) $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(PNR_DIR)/logs/2_pdn.log
+	$(call keep_previous,2_pdn) $(PNR_RUN) $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(PNR_DIR)/logs/2_pdn.log
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -41,7 +51,7 @@ place: $(PNR_DIR)/3_place.odb
 
 # The netlist holds the stitched scan chains for the shift check
 $(PNR_DIR)/3_place.odb $(PNR_DIR)/3_place.v &: $(PNR_DIR)/2_pdn.odb $(call stamp,place)
-	$(PNR_RUN) $(OPENROAD) flow/place.tcl 2>&1 | tee $(PNR_DIR)/logs/3_place.log
+	$(call keep_previous,3_place) $(PNR_RUN) $(OPENROAD) flow/place.tcl 2>&1 | tee $(PNR_DIR)/logs/3_place.log
 
 # ----------------------------------------------------------------------------
 # Floorplan check

@@ -77,37 +77,18 @@ lappend summary [slack_line "global route"]
 set tx_outputs [get_ports {tx_data[*] tx_fsync[*]}]
 set_false_path -to $tx_outputs
 
-# Setup repair can string single buffers into chains that only add delay,
-# so chains are taken out and the paths repaired once more.
-proc buffer_chains {} {
-  set names {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match rebuffer* [$inst getName]]} { continue }
-    set input_net [[$inst findITerm A] getNet]
-    foreach iterm [$input_net getITerms] {
-      if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]] && \
-          [llength [$input_net getITerms]] == 2} {
-        lappend names [$inst getName]
-      }
-    }
-  }
-  return $names
-}
-
 # Design rules were repaired after the tree, and repair on global routes
 # is slow, since every change is routed again: repair_design there took
 # 50 minutes on the chip and then left 1,151 endpoints to repair_timing.
 # Setup repair is therefore held to the worst fifth of the failing
 # endpoints, and the ECO stage repairs on extracted parasitics.
 set repair_limits [list -setup_margin 0.0 -repair_tns 20 -max_iterations 1000]
+#
+# Chains of rebuffer cells are taken out after the tree only: remove_buffers
+# inside the router's incremental mode stopped the session with signal 11
+# in GlobalRouter::removeNet (seven chained buffers, fourth pass).
 global_route -start_incremental
 repair_timing -setup {*}$repair_limits
-set chained [buffer_chains]
-puts "buffers in chains: [llength $chained]"
-if {[llength $chained]} {
-  remove_buffers {*}$chained
-  repair_timing -setup {*}$repair_limits
-}
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt

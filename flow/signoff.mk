@@ -5,6 +5,7 @@
 SIGNOFF_CONFIG := signoff/hearthstone.toml
 SIGNOFF_OUT    := $(BUILD)/signoff/hearthstone
 SIGNOFF_CORES  ?= 8
+SIGNOFF_FLAGS  ?=
 
 .PHONY: signoff signoff-run own-checks check-layout
 
@@ -24,7 +25,7 @@ check-layout: $(PNR_DIR)/6_final.odb
 # ----------------------------------------------------------------------------
 
 signoff-run: $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final.odb $(SYNTH_DIR)/hearthstone.v
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 # Scan shift on the final netlist, four-state reset, layout, and current
 # density and AVDD drop on sign-off's supply currents

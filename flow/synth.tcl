@@ -66,8 +66,10 @@ setattr -set keep 1 t:sg13g2_IOPadOut* {%ci1:+[c2p]} %ci1 {t:$*dff*} %i
 # Both lanes start each round with the same phase, so their branch and
 # fraction registers would merge as well, and one lane would then read them
 # from across the crossbar (0.36 ns of setup on the third pass).
-setattr -set keep 1 {w:u_core.u_lane*.branch_q w:u_core.u_lane*.fraction_* w:u_core.u_lane*.half_q} \
-  {%ci1:+[Q]} {t:$*dff*} %i
+set lane_phase_registers {w:u_core.u_lane*.branch_q w:u_core.u_lane*.fraction_* %u
+  w:u_core.u_lane*.half_q %u {%ci1:+[Q]} {t:$*dff*} %i}
+select -assert-count 12 {*}$lane_phase_registers
+setattr -set keep 1 {*}$lane_phase_registers
 
 synth -top $top -flatten -extra-map $carry_map -noabc -run coarse:check
 
