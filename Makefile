@@ -35,6 +35,7 @@ include flow/power.mk
 include flow/checks.mk
 include flow/backend.mk
 include flow/signoff.mk
+include flow/views.mk
 include flow/ci.mk
 
 clean:
