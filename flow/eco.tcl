@@ -148,14 +148,14 @@ proc upsize_slew_drivers {} {
   return [expr {$resized + $inserted}]
 }
 
-# Clock pins whose slew at the slow corner exceeds 0.18 ns (sign-off holds
-# the typical corner to 150 ps, which reads about 1.2 times lower; at 0.15
-# ns the MCLK transmit leaves came in too) hang on a leaf wire that is too
-# long: in the second pass the MCLK reset synchronizer stood at the DCO
-# while the tree builder had moved its root 1.1 mm away (348 ps typical).
-# The far sinks of each such net get a buffer of their own at their centre.
-# With 0.20 ns one transmit divider register kept 153 ps typical.
-set clock_slew_limit 0.18
+# Clock pins whose slew at the slow corner exceeds 0.16 ns (sign-off holds
+# the typical corner to 150 ps, which reads about 1.2 times lower) hang on
+# a leaf wire that is too long: in the second pass the MCLK reset
+# synchronizer stood at the DCO while the tree builder had moved its root
+# 1.1 mm away (348 ps typical). The far sinks of each such net get a buffer
+# of their own at their centre. With 0.20 ns two transmit divider
+# registers kept 152 to 153 ps typical (second and third passes).
+set clock_slew_limit 0.16
 proc slow_clock_pins {} {
   set far {}
   foreach pin [all_registers -clock_pins] {
