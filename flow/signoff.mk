@@ -34,10 +34,11 @@ own-checks: $(PNR_DIR)/6_final.odb
 	$(MAKE) xprop xprop-selftest check-layout check-floorplan-selftest \
 	        ir-em-check ir-em-selftest fill-check-selftest
 
-# The own checks run whatever sign-off's verdict, and the target fails if
-# either did
+# The own checks and the hand-off views run whatever sign-off's verdict,
+# and the target fails if any of them did
 signoff: $(PNR_DIR)/6_final.gds
 	@status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
