@@ -53,11 +53,13 @@ no strobe is sent and MCLK must keep its last frequency
 (Hearthstone-ASRC Interface, section 10), so the DCO holds the last word
 it took.
 
-The register that launches ``tune_strobe`` is a scan flop in the netlist
-of the second full pass, so during scan shift the strobe pin follows the
-chain data on every edge of ``clk``, which then runs at up to 25 MHz. The
-DCO must accept any word at any edge in test mode and recover when the PLL
-strobes 2^23 after the next reset. MCLK itself is unused in test mode.
+The register that launches ``tune_strobe`` is kept out of the scan
+chains, so the strobe stays low during scan shift while the tuning word
+pins follow the chain data on every edge of ``clk``, which then runs at up
+to 25 MHz. In the netlists of the first three passes it was a scan flop,
+and the strobe followed the chain data too; the floorplan stage keeps it a
+plain flop from the fourth full pass on. MCLK itself is unused in test
+mode.
 
 
 2 Views
@@ -467,8 +469,9 @@ replace before the views can be taken as final.
      - The PLL strobes 2^23 after reset, so any power-up word is
        replaced.
    * - Strobe during scan shift
-     - follows the chain data (section 1)
-     - The DCO must take arbitrary words without harm in test mode.
+     - held low (section 1)
+     - The tuning word pins follow the chain data in test mode, which the
+       DCO must ignore without a strobe.
    * - Supply
      - 8 mA from AVDD, nothing from VDD
      - The drop of section 6 and sign-off's power rest on it.

@@ -440,13 +440,11 @@ each mode and are held at 0 in functional use. Table 7 gives the pins
 during scan shift, from the Interface, section 3, and the shift
 constraints.
 
-Note that the register that launches the strobe to the DCO is itself a
-scan flop in the netlist of the second full pass, between the launch
-registers of the tuning word and the capture registers of the period
-count. During shift the DCO's ``tune_strobe`` therefore follows the chain
-data, and the DCO can take shifted words, although the Specification,
-section 4.1, and the Interface, section 10, hold the strobe low in test
-mode. MCLK is unused in test mode, and the PLL strobes 2^23 again when it
+The register that launches the strobe to the DCO is kept out of the scan
+chains, so the DCO's ``tune_strobe`` stays low during shift while the
+tuning word pins follow the chain data (Specification, section 4.1, and
+the Interface, section 10). It is the only register that is not a scan
+flop. MCLK is unused in test mode, and the PLL strobes 2^23 again when it
 leaves the next reset, so the DCO is back at its centre after test.
 
 .. list-table:: Table 7. Pins during scan shift

@@ -29,10 +29,18 @@ signoff-run: $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final.odb $(SYNTH_DIR)/hearthst
 
 # Scan shift on the final netlist, four-state reset, layout, and current
 # density and AVDD drop on sign-off's supply currents
+# Each check runs whatever the others gave, since a listed miss in one (the
+# layout check's utilization) stopped the rest on the fourth pass
+OWN_CHECKS := xprop xprop-selftest check-layout check-floorplan-selftest \
+              ir-em-check ir-em-selftest fill-check-selftest
+
 own-checks: $(PNR_DIR)/6_final.odb
-	$(MAKE) SCAN_NETLIST=$(PNR_DIR)/6_final.v scan-shift scan-shift-selftest
-	$(MAKE) xprop xprop-selftest check-layout check-floorplan-selftest \
-	        ir-em-check ir-em-selftest fill-check-selftest
+	@status=0; \
+	$(MAKE) SCAN_NETLIST=$(PNR_DIR)/6_final.v scan-shift scan-shift-selftest || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check || { echo "own-checks: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # The own checks and the hand-off views run whatever sign-off's verdict,
 # and the target fails if any of them did
@@ -42,3 +50,14 @@ signoff: $(PNR_DIR)/6_final.gds
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Cell growth report
+# ----------------------------------------------------------------------------
+
+.PHONY: growth
+
+# New cells by class and stage, from the synthesized netlist to the final
+# layout, into reports/growth.rpt
+growth: $(PNR_DIR)/6_final.odb
+	$(PNR_RUN) $(OPENROAD) flow/growth.tcl 2>&1 | tee $(PNR_DIR)/logs/growth.log

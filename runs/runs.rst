@@ -100,3 +100,43 @@ standard-cell area without filler.
      - not run
      - 952,634 (sign-off count)
      - signoff_second.rst
+   * - third pass (frozen RTL, MCLK mux held at the DCO), to GDS
+     - de7de79 (flow), a55adc5 (``shift`` constraints of its ECO)
+     - GDS with fill and seal ring; ``signoff --only slack,clocks,electrical``
+     - −0.113 (sign-off, slow corner); −0.504 routed
+     - −0.56
+     - +0.058 (both modes)
+     - 0
+     - not run
+     - 945,772 (to routing, growth report)
+     - closure_third.rst
+   * - clock tree trials on one placement of the fourth-pass netlist
+     - (scratch copies of ``flow/cts.tcl``)
+     - clock tree and its repair, three trees
+     - −0.36 to −0.37 (core, after repair)
+     - n/a
+     - −0.025 to +0.033
+     - n/a
+     - n/a
+     - n/a
+     - closure_third.rst
+   * - fourth pass, first attempt (``build/run5``)
+     - 6020ea5 (RTL), working tree of a55adc5 (flow)
+     - global route repair; stopped with signal 11 in ``GlobalRouter::removeNet``; die 2,545 um
+     - −0.085 (global route, repaired)
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 805,058 (placed)
+     - closure_third.rst
+   * - fourth full pass (``build/run6``), whole sign-off by ``make signoff``
+     - 6020ea5 (RTL), 09f3c7b (flow), e47d4ba (sign-off clone)
+     - GDS with fill and seal ring, sign-off of both modes at three corners: SIGNOFF PASS, 29 checks pass
+     - +0.0186 (sign-off, slow corner); −0.940 routed, +0.019 after the ECO
+     - 0
+     - +0.049 (fast corner; ``shift`` +0.053)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 909,013 (sign-off count)
+     - signoff_fourth.rst

@@ -11,59 +11,70 @@ and is implemented flat as one level.
 
 ![Routed chip](runs/layout.png)
 
-The chip is not signed off. The table gives the specification's targets
-against the latest measured figures, each with the run that made it. The
-second full pass (flow of commit 39da0ee, build folder `build/run3`) is
-described in runs/signoff_second.rst: its whole sign-off run ends SIGNOFF
-OPEN, with 26 checks passing and slack, clocks and electrical open. Its
-ECO, repeated with the scripts of commit b44f8ec on the same routed
-database, was judged by a partial run (`--only slack,clocks,electrical`).
+The table gives the specification's targets against the measured
+figures of the fourth full pass (RTL of commit 6020ea5, flow of commit
+09f3c7b, build folder `build/run6`), described in runs/signoff_fourth.rst.
+Its whole sign-off run, by `make signoff` from a clean clone of commit
+e47d4ba on that build folder, ends SIGNOFF PASS: 29 checks pass, and
+frozen, rebuilt, levels, faults and record have nothing to judge. The
+project's own checks pass except the layout check's utilization, a listed
+miss (see Status).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV | 8.70 ns, slack >= 0 | −1.94 ns on 31 endpoints (a nand4 into a 227 um net); −0.596 ns on 34 endpoints (crossbar read paths) with the ECO of commit b44f8ec | second full pass, whole sign-off; partial sign-off of the ECO |
-| Hold, both modes, all corners | slack >= 0 | met: +0.050 ns worst (fast corner), `shift` +0.050 ns | second full pass, sign-off |
-| Transmit and receive budgets | 16 ns and 18 ns | met at every corner | second full pass, sign-off |
-| Clock slew, typical corner | 150 ps | 348 ps on the MCLK reset synchronizer; 153.3 ps on one MCLK sink with the ECO of commit b44f8ec | second full pass; partial sign-off of the ECO |
-| Pin loads and slews | Liberty's limits | 411 fF on the DCO's `mclk` (limit 100), 353 fF on a hold cell, one 3.5 ns slew; all met with the ECO of commit b44f8ec | second full pass; partial sign-off of the ECO |
-| Conversion capacity | >= 3,072 ksps | 3,194 ksps | bench `test=workload` |
-| Standard cells | about 31,000 (ceiling 62,000) | 42,129 synthesized (two lanes); 58,318 placed (clock trees, repair, hold and antenna cells; no filler) | second full pass, sign-off |
-| Utilization, cells and macros over the core | 52% | 52.0% at floorplan, 54.3% placed, 58.3% on the final layout | second full pass |
-| Die | square | 2,542 x 2,542 um, core 1,821.6 x 1,822.0 um | second full pass |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, ports on the bond pads' Metal5 | second full pass |
-| Power at the workload | | 98.43 mW (pads 36.7 mW, clock 25.5 mW, DCO 10.0 mW) | second full pass, sign-off |
-| Static IR drop per core rail | 3% | 0.38% on VDD and 0.61% on VSS (4.6 and 7.3 mV) | second full pass, sign-off |
-| AVDD drop at 8 mA from the pad's core-side pin | 2% (24 mV) | 7.5 mV on AVDD and 8.3 mV on AVSS at 8 mA | `make ir-em-check` on the second pass's sign-off currents |
-| Current density, every grid segment | within the LEF's DC limits | worst segment at 57.1% of its limit (Metal3 of AVSS) | `make ir-em-check`, second full pass |
-| Mutants caught | 85% of 30, 70% of 20 | 90%, 75% | second full pass, sign-off |
-| RTL coverage | 90% lines and branches | 98.9% lines, 97.8% branches | second full pass, sign-off |
-| DRC, LVS, antennas, density | clean | all pass: 863 rules and density, LVS 27 of 27 items, antennas, routing | second full pass, sign-off |
-| Equivalence to the synthesized netlist and to the RTL | proved | both pass | second full pass, sign-off |
+| Core clock, slow corner with 5% OCV | 8.70 ns, slack >= 0 | +0.0186 ns (`u_core.u_sched.round_q[3]` to `u_core.u_lane0.req_q`); typical +1.01 ns, fast +0.73 ns | fourth pass, sign-off |
+| Hold, both modes, all corners | slack >= 0 | +0.049 ns worst (fast corner); `shift` met | fourth pass, sign-off |
+| Transmit and receive budgets | 16 ns and 18 ns | met at every corner | fourth pass, sign-off |
+| Clock slew, typical corner | 150 ps | met on every clock pin | fourth pass, sign-off |
+| Pin loads and slews | Liberty's limits | met, the DCO's `mclk` pin (100 fF) among them | fourth pass, sign-off |
+| Conversion capacity | >= 3,072 ksps | 3,194 ksps | bench `test=workload`, fourth pass sign-off |
+| Period count to tuning word | within 6 core cycles | open: the committed bench does not measure it, since sign-off's bench rules keep the bench out of the chip, where the DCO's pins are; a trial bench that reached them read 5 cycles | trial bench on the RTL of commit 6020ea5, not kept |
+| Standard cells | about 31,000 | 42,706 synthesized (two lanes); 55,323 on the final layout, no filler | fourth pass, growth report |
+| Utilization, cells and macros over the core | 52% | 52.1% at floorplan, 54.0% placed, 57.0% on the final layout | fourth pass, layout check |
+| Die | square | 2,542 x 2,542 um (the locked outline), core 1,821.6 x 1,822.0 um | fourth pass, sign-off goals |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, ports on the bond pads' Metal5 | fourth pass, layout check |
+| Power at the workload | | 92.72 mW at the typical corner (pads 36.8 mW, clock 19.4 mW, DCO 10.0 mW) | fourth pass, sign-off |
+| Static IR drop per core rail | 3% | 0.42% on VDD and 0.41% on VSS (5.04 and 4.89 mV) | fourth pass, sign-off |
+| AVDD drop at 8 mA from the pad's core-side pin | 2% (24 mV) | 7.48 mV on AVDD and 8.26 mV on AVSS (sign-off's own analysis: 4.74 and 5.49 mV) | `make ir-em-check` on the fourth pass's sign-off currents |
+| Current density, every grid segment | within the LEF's DC limits | worst segment at 57.1% of its limit (Metal3 of AVSS); core rails 52.4% (a Metal1 pin of VDD) | `make ir-em-check`, fourth pass |
+| AVDD isolated | AVDD and AVSS apart from VDD and VSS | LVS: "0 shorts", "0 port faults", "compared 185646 instances, 55767 nets and 51 ports" (by count the 45 signal bits and the six supply nets, AVDD and AVSS among them); the DCO is a black box | fourth pass, sign-off |
+| Mutants caught | 85% of 30, 70% of 20 | 86.7% and 75%; 90% and 75% with the open-loop check of commit 5b10b00, which catches the one new survivor | fourth pass, sign-off; CI dry run at commit d046f6e |
+| RTL coverage | 90% lines and branches | 99.0% lines (1,436 of 1,451), 97.8% branches (585 of 598) | fourth pass, sign-off |
+| DRC, LVS, antennas, density | clean | all pass: 863 rules and density, no marker counted (825 Pad.fR markers inside the kit's pad cells are not counted); LVS 27 of 27 items; routing 0 violations, 0 opens, 0 shorts | fourth pass, sign-off |
+| Equivalence to the synthesized netlist and to the RTL | proved | both pass | fourth pass, sign-off |
 
 ## Status
 
-Closed: the specification (doc/), the reference model, the RTL (frozen,
-see below), the self-checking bench (eleven runs), constraints for `func`
-and `shift`, and the flow from synthesis through scan stitching, clock
-trees, routing, an ECO stage on extracted parasitics in both modes,
-filler, fill, seal ring and GDS. The flow times the slow corner with 1.12
-times the extracted capacitance and the fast one with 0.88 times, as
-sign-off's parasitics do; its slack after the ECO equalled sign-off's to
-the picosecond in the second pass. `make signoff` runs the whole sign-off
-and the project's own checks. Every open item of the sign-off command is
-listed with its figure in `signoff/pending`.
+Closed: the specification (doc/), the reference model, the RTL (see
+below), the self-checking bench (eleven runs), constraints for `func` and
+`shift`, and the flow from synthesis through scan stitching, clock trees,
+routing, an ECO stage on extracted parasitics in both modes, filler, fill,
+seal ring, GDS and the hand-off views. The flow times the slow corner with
+1.12 times the extracted capacitance and the fast one with 0.88 times, as
+sign-off's parasitics do; its slack after the ECO (+0.019 ns) equals
+sign-off's (+0.0186 ns) on the fourth pass. `make signoff` runs the whole
+sign-off, the project's own checks and `make views`.
 
 The project's own layout check holds the final layout's utilization to
-the plan's 52% +/- 3 and fails on it (58.3%): the plan sizes the core at
-RTL freeze, where the floorplan gives 52.0%, and the tree, timing repair,
-hold buffers and antenna diodes add the rest. This stays a listed miss.
+the plan's 52% +/- 3 and fails on it (57.0%). The plan sizes the core at
+RTL freeze, where the floorplan gives 52.1%, and placement and repair
+buffers (9,396 cells), the clock trees (1,326 cells) and hold cells (440)
+add the rest. Tie cells shared between neighbours, half-size clock leaf
+buffers and the end of hold repair on deselected D pins in `shift` took it
+from 58.3% to 57.0%. It stays a listed miss in `signoff/pending`.
 
-The RTL is frozen at commit 0dadeb6. Its last two changes were asked for
-by timing reports of the first routed chips: the crossbar's bank select
-(`u_core.u_xbar.rd_data_q[4]/D` −3.43 ns on extracted parasitics) and the
-PLL window registers (`u_core.u_dpll.window_low_q[9]/D` −2.22 ns after the
-clock tree). Both keep the bench passing, coverage at 98.9% of lines and
-97.8% of branches, and the mutant score at 90% and 75%.
+The RTL was frozen at commit 0dadeb6 and changed once since, at commit
+6020ea5, for timing closure: the register file's read data takes two
+cycles (`u_core.u_regs.addr_q` to `u_core.u_regs.ack_rdata_q` −1.94 ns in
+the second pass's sign-off), the crossbar checks tags as the words enter
+the banks' far registers (`u_core.u_xbar.tag_pipe_q` to
+`u_core.u_xbar.rd_data_q` −0.596 ns after the second pass's ECO), and the
+estimator keeps local copies of two settings (`u_core.u_regs.timeout_q` to
+`u_core.u_est.period_q` −0.50 ns on the third pass's routed database).
+Review rows A2 and A3 of the design review cover the change. The bench
+passes on it, with coverage at 99.0% of lines and 97.8% of branches and
+the mutant score at 86.7% and 75% in the fourth pass's sign-off (90% and
+75% with the check added after it).
 
 The chip is one level, so flat timing across a hierarchy does not apply.
 
@@ -114,17 +125,34 @@ calls it.
     make signoff
 
 rebuilds the chip from synthesis to GDS (with `THREADS` for the stages),
-runs `signoff run signoff/hearthstone.toml` on it, and then the project's
-own checks on the final layout: the scan shift simulation through every
-chain of the final netlist, the four-state reset simulation, the layout
-check (square die, utilization as the plan counts it, DCO halo, macros,
-pads, layers, chains) and the current-density and AVDD-drop check on the
-sign-off's supply currents, each with its selftest. A whole sign-off run
-takes about two hours, most of it in DRC.
+runs `signoff run signoff/hearthstone.toml` on it (`SIGNOFF_FLAGS=--record`
+records its figures in runs/signoff.csv), then the project's own checks on
+the final layout: the scan shift simulation through every chain of the
+final netlist, the four-state reset simulation, the layout check (square
+die, utilization as the plan counts it, DCO halo, macros, pads, layers,
+chains) and the current-density and AVDD-drop check on the sign-off's
+supply currents, each with its selftest, and last `make views`. A whole
+sign-off run takes about two hours, most of it in DRC.
+
+    make views
+
+writes the hand-off views of the final layout into `build/views/`: the
+GDS with fill and seal ring (`hearthstone.gds`), a LEF abstract
+(`hearthstone.lef`), a Liberty timing model in `func` at the slow and
+fast corners (`hearthstone_func_slow.lib`, `hearthstone_func_fast.lib`,
+each written in a session with only its corner loaded), the netlist
+without and with physical cells (`hearthstone.v`,
+`hearthstone_physical.v`) and with supply pins for LVS
+(`hearthstone_lvs.v`), the SPEF of each corner (`hearthstone_slow.spef`,
+`hearthstone_fast.spef`), the SDC of each mode as sign-off reads it, and
+the pad list (`pad_list.csv`, also written to doc/pad_list.rst).
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`,
 `make cts`, `make route`, `make eco`, `make gds`, `make check-floorplan`,
 `make check-layout`, `make scan-shift`, `make xprop`, `make ir-em-check`,
-`make picture-final`. Each stage writes a checkpoint database under
+`make picture-final`, `make pad-list`, and `make growth`, which reports
+the cell growth from synthesis by class and stage. A stage that runs again moves
+the log and reports of its previous run into `previous/` in the build
+folder. Each stage writes a checkpoint database under
 `build/` and reruns only when the content of its inputs changes; `BUILD`
 names another build folder.
