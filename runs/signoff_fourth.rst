@@ -149,7 +149,9 @@ minutes (DRC 5,299 s of it) and ended SIGNOFF PASS: 29 checks pass, and frozen,
 rebuilt, levels, faults and record have nothing to judge; record wrote its
 16 figures to ``runs/signoff.csv``. The pending list then held only the
 layout check's utilization, which the command does not judge.
-Table 3 gives the result.
+Table 3 gives the result, and runs/fourth_pass_reports.txt the worst
+setup and hold paths, the global-route congestion table, the ECO reports
+and the growth table.
 
 .. list-table:: Table 3. Whole sign-off of the fourth pass
    :header-rows: 1
