@@ -17,17 +17,16 @@ coefficients. The core runs at 115 MHz.
 What is seen at the ports and registers is specified in the
 Hearthstone-ASRC Interface, and the design in the Hearthstone-ASRC
 Specification. Both are cited below by their short titles, the Interface
-and the Specification. Measured figures come from the second full pass
-(run record Second Full Pass), on a die of 2,542 x 2,542 um, unless
+and the Specification. Measured figures come from the fourth full pass
+(run record Fourth Full Pass), on a die of 2,542 x 2,542 um, unless
 another run is named.
 
-The chip is not signed off. In the whole sign-off run of the second full
-pass the core clock misses setup at the slow corner by 1.94 ns on 31
-register file endpoints. Setup is met at the typical and fast corners,
-where the worst slack of the chip is +1.07 ns and +0.78 ns. The ECO that
-followed (commit b44f8ec, judged by a partial sign-off run) leaves
-−0.596 ns on 34 crossbar endpoints at the slow corner. Hold is met in both
-modes at every corner, by +0.050 ns at worst (second full pass, sign-off).
+The whole sign-off run of the fourth full pass ends SIGNOFF PASS. Setup is
+met at the slow corner by +0.0186 ns, and at the typical and fast corners
+by +1.01 ns and +0.73 ns. Hold is met in both modes at every corner, by
++0.049 ns at worst. The project's own layout check still holds the final
+layout's utilization (57.0%) against the plan's 52% +/- 3, a listed miss
+that does not affect the chip's function.
 
 
 2 Package and Pads
@@ -115,7 +114,7 @@ check (``make ir-em-check``) on the same run's results, which draws the
 DCO's 8 mA at each of its supply pin contacts in turn and reports the
 worst.
 
-.. list-table:: Table 2. Supplies, second full pass
+.. list-table:: Table 2. Supplies, fourth full pass
    :header-rows: 1
    :widths: 14 14 10 20 26 16
 
@@ -128,8 +127,8 @@ worst.
    * - ``VDD``, ``VSS``
      - four each, one per side
      - 1.2 V
-     - 52.1 mW, about 43 mA
-     - 4.55 mV (0.38%) on ``VDD``, 7.33 mV (0.61%) on ``VSS``
+     - not reported by rail
+     - 5.04 mV (0.42%) on ``VDD``, 4.89 mV (0.41%) on ``VSS``
      - 36 mV (3%) per rail
    * - ``IOVDD``, ``IOVSS``
      - four each, one per side
@@ -144,8 +143,9 @@ worst.
      - 7.48 mV on ``AVDD``, 8.26 mV on ``AVSS``
      - 24 mV (2%) per rail
 
-The chip draws 98.43 mW at the workload, of which 36.7 mW is in the pad
-cells and 25.5 mW in the clock trees (second full pass, sign-off). The
+The chip draws 92.72 mW at the workload, of which 36.8 mW is in the pad
+cells, 19.4 mW in the clock trees and 10.0 mW in the DCO (fourth full
+pass, sign-off). The
 sign-off analysis of the core rails leaves out the pad cells' own current
 and does not analyse ``IOVDD`` and ``IOVSS``, so the I/O supply current
 and drop are not measured. The activity comes from a simulation without
@@ -158,15 +158,20 @@ Core rail drops are counted from the core-side pins of the supply pads
 (Specification, section 7.2). The 8 mA of AVDD is the analog team's figure
 (Specification, section 4.2). Sign-off's own analysis, which places the
 DCO's current at the centre of the block, gives 4.74 mV on ``AVDD`` and
-5.49 mV on ``AVSS`` (second full pass, sign-off). Neither analysis covers
+5.49 mV on ``AVSS`` (fourth full pass, sign-off). The AVDD ring and its
+feeds are the same in every pass, and the project's check gave the same
+7.48 mV and 8.26 mV on the second and fourth passes. Neither analysis covers
 the analog pads' own metal, about 3.1 ohm from bond pad to core-side pin,
 which adds about 25 mV on each of ``AVDD`` and ``AVSS`` at 8 mA
 (Hearthstone-ASRC Design Review, Table 1, row R9), nor the bond wires,
 leads and board.
 
-``AVDD`` and ``AVSS`` reach only the DCO, through a ring of their own, and
-LVS of the second full pass found no short between them and the core
-supplies. No order or ramp rate of the supplies is specified, and none has
+``AVDD`` and ``AVSS`` reach only the DCO, through a ring of their own.
+LVS of the fourth full pass reports "0 shorts", "0 port faults" and
+"compared 185646 instances, 55767 nets and 51 ports"; the 51 ports are by
+count the 45 signal bits and the six supply nets, so ``AVDD`` and
+``AVSS`` are nets of their own and not joined to ``VDD`` or ``VSS``. The
+DCO is a black box in LVS, so its inside is not checked. No order or ramp rate of the supplies is specified, and none has
 been simulated.
 
 
@@ -478,12 +483,12 @@ leaves the next reset, so the DCO is back at its centre after test.
 ---------------
 
 Four chains run from ``scan_in[i]`` to ``scan_out[i]``, ordered by
-placement, and hold all 6,806 flip-flops of the chip. Table 8 gives their
-lengths from the scan chain report of the second full pass, and the
-number of shift cycles from the scan shift simulation of its final
-netlist.
+placement, and hold 6,875 of the chip's 6,876 flip-flops (the DCO strobe
+register is kept out). Table 8 gives their lengths from the scan chain
+report of the fourth full pass, and the number of shift cycles from the
+scan shift simulation of its final netlist.
 
-.. list-table:: Table 8. Scan chains, second full pass
+.. list-table:: Table 8. Scan chains, fourth full pass
    :header-rows: 1
    :widths: 10 14 18 16 22 20
 
@@ -494,37 +499,37 @@ netlist.
      - Functional clock domains
      - Shift cycles
    * - 0
-     - 1,702
+     - 1,719
      - 0
      - 0
      - 1
-     - 1,702
+     - 1,719
    * - 1
-     - 1,701
+     - 1,719
      - 0
      - 0
      - 1
-     - 1,701
+     - 1,719
    * - 2
-     - 1,702
+     - 1,719
      - 0
      - 0
      - 1
-     - 1,702
+     - 1,719
    * - 3
-     - 1,701
+     - 1,718
      - 115
      - 7
      - 8
-     - 1,700
+     - 1,717
 
 Chain 3 passes the registers of the transmit ports and their clocking,
 which run on the falling edge. A bit crosses that group half a cycle
 early, so the chain needs one shift cycle fewer than it has flops, and a
-full load of all four chains takes 1,702 cycles. The scan shift
-simulation of the second full pass compared 1,830 bits through each chain
+full load of all four chains takes 1,719 cycles. The scan shift
+simulation of the fourth full pass compared 1,847 bits through each chain
 with no mismatch. Shift mode meets timing at every corner in that pass's
-sign-off, with +13.03 ns of setup slack at the slow corner and +0.050 ns
+sign-off, with +12.84 ns of setup slack at the slow corner and +0.053 ns
 of hold slack at the fast corner.
 
 7.3 Outside scope
