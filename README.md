@@ -96,7 +96,7 @@ nothing: both pads carry only the DCO's supply.
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make rules |
 | `checks/` | the project's own checks (floorplan, scan shift, four-state reset, IR and current density) |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes, DCO hand-off to the analog team, pad list (generated) |
 | `runs/` | run table and run records |
 
 ## Tools
