@@ -37,7 +37,6 @@
     "top": "hearthstone_tb",
     "files": [
       "tb/bench_pkg.sv",
-      "tb/dco_latency_probe.sv",
       "tb/ring_master.sv",
       "tb/tdm_source.sv",
       "tb/tdm_sink.sv",

@@ -250,7 +250,14 @@ the 8.70 ns period are left for flop, wire and setup on the chip's side
 launch registers of ``dco_port`` therefore stand along the north edge of
 the halo, each under its pin, and the PLL's loop filter is one registered
 hop away. From the capture of the count to the launch of the next word
-there are at most 6 core cycles (Specification, section 4.3).
+there are at most 6 core cycles (Specification, section 4.3). The bench
+measures 5 at the DCO's pins: a probe bound into the DCO model takes the
+count that the DCO presented at each edge and finds the one latency with
+which the loop filter's tuning words follow from those counts. Pin to pin,
+a count that the DCO registers on edge k reaches the strobe that the DCO
+reads on edge k + 7. The runs that step the word clock (``test=pll_lock``
+and ``test=pll_switch``) decide it; runs with a still reference cannot
+tell latencies apart (``make loop-latency``, run record Release 1.0).
 
 The sign-off of the second full pass timed these paths with the views as
 given and marks them as estimates. Their slack is not reported separately

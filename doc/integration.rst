@@ -244,6 +244,13 @@ Specification sets no frequency tolerance or jitter for ``clk_core``,
 other than the 0.261 ns (3% of the period) of setup uncertainty that the
 constraints allow.
 
+The loop reacts to a reference event within a fixed number of core
+cycles: from the register that captures the DCO's period count to the
+register that launches the tuning word there are 5 (at most 6 by the
+Specification, section 4.3), measured at the DCO's pins by the bench's
+``test=pll_lock`` and ``test=pll_switch`` (``make loop-latency``, run record
+Release 1.0).
+
 4.2 Board timing
 ----------------
 

@@ -86,3 +86,40 @@ fill-check-selftest:
 	  echo "fill-check-selftest: the check did not fail on the bad input (exit $$status)"; \
 	  exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Period count to tuning word
+# ----------------------------------------------------------------------------
+
+.PHONY: loop-latency loop-latency-selftest
+
+LATENCY_RUNS := test=pll_lock test=pll_switch
+
+# The bench with the probe bound into the DCO model (tb/dco_latency_probe.sv),
+# on the two runs that step the word clock. Each must decide one latency,
+# print it and hold it to 6 cycles; a run without the FIGURE line fails.
+loop-latency:
+	@mkdir -p $(CHECK_DIR)/latency
+	BUILD=$(CHECK_DIR)/latency BENCH_EXTRA=tb/dco_latency_probe.sv tb/run_bench.sh $(LATENCY_RUNS)
+	@for run in $(LATENCY_RUNS); do \
+	  grep -q '^FIGURE loop_latency_cycles [0-9]' $(CHECK_DIR)/latency/$$run.log \
+	    || { echo "loop-latency: $$run decided no latency"; exit 1; }; \
+	done
+	@echo "loop-latency: PASS"
+
+# The check must fail on a copy of dco_port that launches two cycles late
+loop-latency-selftest:
+	@mkdir -p $(CHECK_DIR)/latency_selftest
+	$(PYTHON) tests/cases/latency_fault.py rtl/dco_port.sv $(CHECK_DIR)/latency_selftest/dco_port.sv
+	@BUILD=$(CHECK_DIR)/latency_selftest BENCH_EXTRA=tb/dco_latency_probe.sv \
+	  BENCH_REPLACE=rtl/dco_port.sv=$(CHECK_DIR)/latency_selftest/dco_port.sv \
+	  tb/run_bench.sh test=pll_lock > $(CHECK_DIR)/latency_selftest/run.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -q 'BENCH FAIL pll_lock: loop latency 7 core cycles' \
+	     $(CHECK_DIR)/latency_selftest/test=pll_lock.log; then \
+	  echo "loop-latency-selftest: the check failed on a launch two cycles late, as it must"; \
+	else \
+	  cat $(CHECK_DIR)/latency_selftest/run.log; \
+	  echo "loop-latency-selftest: the check did not fail on a launch two cycles late (exit $$status)"; \
+	  exit 1; \
+	fi

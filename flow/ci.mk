@@ -7,13 +7,16 @@ SIGNOFF_RUN := signoff run signoff/hearthstone.toml
 .PHONY: ci ci-model ci-bench ci-flow
 
 # The bench and the flow run side by side: 6 cores for the mutants, 4 threads
-# for placement.
+# for placement, and the loop-latency builds beside them.
 ci:
 	$(MAKE) -j3 --output-sync=target ci-model ci-bench ci-flow
 	@echo "CI PASS"
 
+# The model's selftest, then the loop latency at the DCO pins and its
+# selftest, one after the other
 ci-model:
 	$(PYTHON) model/asrc_model.py selftest
+	$(MAKE) loop-latency loop-latency-selftest
 
 ci-bench:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci_bench

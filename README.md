@@ -113,8 +113,8 @@ The test command is
 
     make ci
 
-which runs the reference model's selftest, the bench with coverage and
-mutants through `signoff run signoff/hearthstone.toml --only
+which runs the reference model's selftest, the loop-latency check and its
+selftest, the bench with coverage and mutants through `signoff run signoff/hearthstone.toml --only
 lock,design,bench,coverage,mutants`, and side by side the flow from
 synthesis through placement, the floorplan check and its selftest, the
 scan shift simulation and its selftest, the four-state reset check and
@@ -131,7 +131,8 @@ the final layout: the scan shift simulation through every chain of the
 final netlist, the four-state reset simulation, the layout check (square
 die, utilization as the plan counts it, DCO halo, macros, pads, layers,
 chains) and the current-density and AVDD-drop check on the sign-off's
-supply currents, each with its selftest, and last `make views`. A whole
+supply currents, and the loop latency at the DCO pins, each with its
+selftest, and last `make views`. A whole
 sign-off run takes about two hours, most of it in DRC.
 
     make views
@@ -150,6 +151,9 @@ the pad list (`pad_list.csv`, also written to doc/pad_list.rst).
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`,
 `make cts`, `make route`, `make eco`, `make gds`, `make check-floorplan`,
 `make check-layout`, `make scan-shift`, `make xprop`, `make ir-em-check`,
+`make loop-latency` (the bench built with a probe bound into the DCO model,
+on `test=pll_lock` and `test=pll_switch`; sign-off's bench may not reach
+inside the chip, so its own runs leave the latency out),
 `make picture-final`, `make pad-list`, and `make growth`, which reports
 the cell growth from synthesis by class and stage. A stage that runs again moves
 the log and reports of its previous run into `previous/` in the build
