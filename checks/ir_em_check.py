@@ -15,8 +15,9 @@
 # layer's limit (mA per cut). A connection with no array near it is held
 # against the limit of a single cut.
 #
-# AVDD drop. Sign-off draws no DCO current, so the drop is computed here from
-# the AVDD and AVSS wires in the database. Every wire becomes a chain of
+# AVDD drop. Sign-off reports its own drop on AVDD and AVSS from the DCO's
+# power in [power]; this check computes the drop at the specification's 8 mA
+# independently, from the AVDD and AVSS wires in the database. Every wire becomes a chain of
 # resistors along its length, between the points where vias, other wires, the
 # pad pin and the DCO pins meet it (sheet resistance x length / width, from
 # the technology LEF). A via array is one resistor of its cut resistance over
