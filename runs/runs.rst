@@ -140,3 +140,13 @@ standard-cell area without filler.
      - 0 (DRC and LVS pass)
      - 909,013 (sign-off count)
      - signoff_fourth.rst
+   * - release 1.0 run (clean clone, build folder begun empty), ``make signoff`` and ``signoff run --release``
+     - 2b02632 (layout), 1223077 (sign-off and own checks)
+     - synthesis to GDS with fill and seal ring, whole sign-off twice: SIGNOFF PASS, and PASS with ``--release``; 29 checks pass
+     - +0.0186 (sign-off, slow corner); −0.940 routed, +0.019 after the ECO
+     - 0
+     - +0.049 (fast corner; ``shift`` +0.053)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 909,013 (sign-off count)
+     - release_1_0.rst

@@ -12,36 +12,39 @@ and is implemented flat as one level.
 ![Routed chip](runs/layout.png)
 
 The table gives the specification's targets against the measured
-figures of the fourth full pass (RTL of commit 6020ea5, flow of commit
-09f3c7b, build folder `build/run6`), described in runs/signoff_fourth.rst.
-Its whole sign-off run, by `make signoff` from a clean clone of commit
-e47d4ba on that build folder, ends SIGNOFF PASS: 29 checks pass, and
-frozen, rebuilt, levels, faults and record have nothing to judge. The
-project's own checks pass except the layout check's utilization, a listed
-miss (see Status).
+figures of the release 1.0 run, described in the run record Release 1.0
+(runs/release_1_0.rst). That run built the chip by `make` from synthesis
+to GDS in a clean clone of commit 2b02632 whose build folder began empty,
+then ran `make signoff SIGNOFF_FLAGS=--record` in the same clone at
+commit 1223077, which changes no input of any layout stage, and beside it
+`signoff run signoff/hearthstone.toml --release`. Both end SIGNOFF PASS:
+29 checks pass, and lock (no locked copy beside a clone), frozen, rebuilt,
+levels and faults have nothing to judge. The layout repeats the fourth
+full pass's (`build/run6`) figure for figure. The project's own checks
+pass except the layout check's utilization, a listed miss (see Status).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV | 8.70 ns, slack >= 0 | +0.0186 ns (`u_core.u_sched.round_q[3]` to `u_core.u_lane0.req_q`); typical +1.01 ns, fast +0.73 ns | fourth pass, sign-off |
-| Hold, both modes, all corners | slack >= 0 | +0.049 ns worst (fast corner); `shift` met | fourth pass, sign-off |
-| Transmit and receive budgets | 16 ns and 18 ns | met at every corner | fourth pass, sign-off |
-| Clock slew, typical corner | 150 ps | met on every clock pin | fourth pass, sign-off |
-| Pin loads and slews | Liberty's limits | met, the DCO's `mclk` pin (100 fF) among them | fourth pass, sign-off |
-| Conversion capacity | >= 3,072 ksps | 3,194 ksps | bench `test=workload`, fourth pass sign-off |
-| Period count to tuning word | within 6 core cycles | open: the committed bench does not measure it, since sign-off's bench rules keep the bench out of the chip, where the DCO's pins are; a trial bench that reached them read 5 cycles | trial bench on the RTL of commit 6020ea5, not kept |
-| Standard cells | about 31,000 | 42,706 synthesized (two lanes); 55,323 on the final layout, no filler | fourth pass, growth report |
-| Utilization, cells and macros over the core | 52% | 52.1% at floorplan, 54.0% placed, 57.0% on the final layout | fourth pass, layout check |
-| Die | square | 2,542 x 2,542 um (the locked outline), core 1,821.6 x 1,822.0 um | fourth pass, sign-off goals |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, ports on the bond pads' Metal5 | fourth pass, layout check |
-| Power at the workload | | 92.72 mW at the typical corner (pads 36.8 mW, clock 19.4 mW, DCO 10.0 mW) | fourth pass, sign-off |
-| Static IR drop per core rail | 3% | 0.42% on VDD and 0.41% on VSS (5.04 and 4.89 mV) | fourth pass, sign-off |
-| AVDD drop at 8 mA from the pad's core-side pin | 2% (24 mV) | 7.48 mV on AVDD and 8.26 mV on AVSS (sign-off's own analysis: 4.74 and 5.49 mV) | `make ir-em-check` on the fourth pass's sign-off currents |
-| Current density, every grid segment | within the LEF's DC limits | worst segment at 57.1% of its limit (Metal3 of AVSS); core rails 52.4% (a Metal1 pin of VDD) | `make ir-em-check`, fourth pass |
-| AVDD isolated | AVDD and AVSS apart from VDD and VSS | LVS: "0 shorts", "0 port faults", "compared 185646 instances, 55767 nets and 51 ports" (by count the 45 signal bits and the six supply nets, AVDD and AVSS among them); the DCO is a black box | fourth pass, sign-off |
-| Mutants caught | 85% of 30, 70% of 20 | 86.7% and 75%; 90% and 75% with the open-loop check of commit 5b10b00, which catches the one new survivor | fourth pass, sign-off; CI dry run at commit d046f6e |
-| RTL coverage | 90% lines and branches | 99.0% lines (1,436 of 1,451), 97.8% branches (585 of 598) | fourth pass, sign-off |
-| DRC, LVS, antennas, density | clean | all pass: 863 rules and density, no marker counted (825 Pad.fR markers inside the kit's pad cells are not counted); LVS 27 of 27 items; routing 0 violations, 0 opens, 0 shorts | fourth pass, sign-off |
-| Equivalence to the synthesized netlist and to the RTL | proved | both pass | fourth pass, sign-off |
+| Core clock, slow corner with 5% OCV | 8.70 ns, slack >= 0 | +0.0186 ns (`u_core.u_sched.round_q[3]` to `u_core.u_lane0.req_q`); typical +1.01 ns, fast +0.73 ns | release 1.0, sign-off |
+| Hold, both modes, all corners | slack >= 0 | +0.049 ns worst (fast corner); `shift` met | release 1.0, sign-off |
+| Transmit and receive budgets | 16 ns and 18 ns | met at every corner | release 1.0, sign-off |
+| Clock slew, typical corner | 150 ps | 64.4 ps worst, on 6,883 clock pins | release 1.0, sign-off |
+| Pin loads and slews | Liberty's limits | met, the DCO's `mclk` pin (100 fF) among them | release 1.0, sign-off |
+| Conversion capacity | >= 3,072 ksps | 3,194 ksps | bench `test=workload`, release 1.0 sign-off |
+| Period count to tuning word | within 6 core cycles | 5 core cycles from the capture of the count to the launch of the word (pin to pin: a count that the DCO registers on edge k reaches the strobe that it reads on edge k + 7) | `make loop-latency` (`test=pll_lock`, `test=pll_switch`) in the release 1.0 run's own checks |
+| Standard cells | about 31,000 | 42,755 synthesized (two lanes); 55,323 on the final layout, no filler | release 1.0, sign-off size check and growth report of the fourth pass |
+| Utilization, cells and macros over the core | 52% | 52.1% at floorplan, 54.0% placed, 57.0% on the final layout | release 1.0, layout check |
+| Die | square | 2,542 x 2,542 um (the locked outline), core 1,821.6 x 1,822.0 um | release 1.0, sign-off goals |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, ports on the bond pads' Metal5 | release 1.0, layout check |
+| Power at the workload | | 92.72 mW at the typical corner (pads 36.8 mW, clock 19.4 mW, macros 10.0 mW, the DCO's stated 9.6 mW among them) | release 1.0, sign-off |
+| Static IR drop per core rail | 3% | 0.42% on VDD and 0.41% on VSS (5.04 and 4.89 mV) | release 1.0, sign-off |
+| AVDD drop at 8 mA from the pad's core-side pin | 2% (24 mV) | 7.48 mV on AVDD and 8.26 mV on AVSS (sign-off's own analysis: 4.74 and 5.49 mV) | `make ir-em-check` on the release 1.0 run's sign-off currents |
+| Current density, every grid segment | within the LEF's DC limits | worst segment at 57.1% of its limit (Metal3 of AVSS); core rails 52.4% (a Metal1 pin of VDD) | `make ir-em-check`, release 1.0 |
+| AVDD isolated | AVDD and AVSS apart from VDD and VSS | LVS: "0 shorts", "0 port faults", "compared 185646 instances, 55767 nets and 51 ports" (by count the 45 signal bits and the six supply nets, AVDD and AVSS among them); IR: "drop/AVDD ... 4.74 mV at u_dco", "drop/AVSS ... 5.49 mV at u_dco", each net fed from its own pad; the DCO is a black box | release 1.0, sign-off |
+| Mutants caught | 85% of 30, 70% of 20 | 90% (27 of 30) and 75% (15 of 20) | release 1.0, sign-off |
+| RTL coverage | 90% lines and branches | 99.0% lines (1,436 of 1,451), 97.8% branches (585 of 598) | release 1.0, sign-off |
+| DRC, LVS, antennas, density | clean | all pass, 0 markers counted; LVS 27 of 27 items; routing 0 violations, 0 opens, 0 shorts | release 1.0, sign-off |
+| Equivalence to the synthesized netlist and to the RTL | proved | both pass | release 1.0, sign-off |
 
 ## Status
 
@@ -52,8 +55,9 @@ routing, an ECO stage on extracted parasitics in both modes, filler, fill,
 seal ring, GDS and the hand-off views. The flow times the slow corner with
 1.12 times the extracted capacitance and the fast one with 0.88 times, as
 sign-off's parasitics do; its slack after the ECO (+0.019 ns) equals
-sign-off's (+0.0186 ns) on the fourth pass. `make signoff` runs the whole
-sign-off, the project's own checks and `make views`.
+sign-off's (+0.0186 ns) on the fourth pass and on the release 1.0 run.
+`make signoff` runs the whole sign-off, the project's own checks and
+`make views`.
 
 The project's own layout check holds the final layout's utilization to
 the plan's 52% +/- 3 and fails on it (57.0%). The plan sizes the core at
@@ -73,8 +77,7 @@ estimator keeps local copies of two settings (`u_core.u_regs.timeout_q` to
 `u_core.u_est.period_q` −0.50 ns on the third pass's routed database).
 Review rows A2 and A3 of the design review cover the change. The bench
 passes on it, with coverage at 99.0% of lines and 97.8% of branches and
-the mutant score at 86.7% and 75% in the fourth pass's sign-off (90% and
-75% with the check added after it).
+the mutant score at 90% and 75% in the release 1.0 run.
 
 The chip is one level, so flat timing across a hierarchy does not apply.
 
@@ -83,6 +86,32 @@ its own model drives each pin from the other, which Verilator rejects as a
 loop on the AVDD and AVSS nets. The gate-level runs therefore take
 `views/analog_pad_sim.v`, named under `[sim]`, in which the pad passes
 nothing: both pads carry only the DCO's supply.
+
+## Releases
+
+| Release | Commit | Sign-off run | Verdict |
+|---|---|---|---|
+| 1.0 | 1223077 | release 1.0 run (run record Release 1.0): layout built from an empty build folder in a clean clone, `make signoff` and `signoff run --release` on it | SIGNOFF PASS, and PASS with `--release` |
+
+Release 1.0 closes every target of the specification that the sign-off
+command judges, and the loop latency (5 of at most 6 core cycles) by the
+project's own `make loop-latency`. It leaves open, as listed misses:
+
+- the layout check's utilization, 57.0% of the core on the final layout
+  against the plan's 52% +/- 3 (`signoff/pending`), limited by placement
+  and repair buffers (9,396 cells), the clock trees (1,326 cells) and hold
+  cells (440);
+- the bench's eleven runs took 34.4 s together in the release run's
+  sign-off and 42 s in a CI dry run on a loaded machine, against the
+  sign-off command's advice of 40 s (a note there, not a failure) and the
+  30 s aimed at;
+- setup slack at the slow corner is +0.0186 ns, met with little margin;
+- the DCO's timing, power and views rest on the analog team's estimates
+  (doc/dco_handoff.rst).
+
+The hand-off views come from `make views` on the release build folder;
+they are not committed. A later release adds a row here, and commit
+1223077 stays buildable by `make signoff`.
 
 ## Layout of the repository
 
