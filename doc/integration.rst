@@ -21,7 +21,10 @@ and the Specification. Measured figures come from the fourth full pass
 (run record Fourth Full Pass), on a die of 2,542 x 2,542 um, unless
 another run is named.
 
-The whole sign-off run of the fourth full pass ends SIGNOFF PASS. Setup is
+Release 1.0 (commit 1223077) rests on the release 1.0 run (run record
+Release 1.0), which built the same layout from an empty build folder and
+ended SIGNOFF PASS, also with the release bars, with the fourth pass's
+figures. The whole sign-off run of the fourth full pass ends SIGNOFF PASS. Setup is
 met at the slow corner by +0.0186 ns, and at the typical and fast corners
 by +1.01 ns and +0.73 ns. Hold is met in both modes at every corner, by
 +0.049 ns at worst. The project's own layout check still holds the final
@@ -144,8 +147,9 @@ worst.
      - 24 mV (2%) per rail
 
 The chip draws 92.72 mW at the workload, of which 36.8 mW is in the pad
-cells, 19.4 mW in the clock trees and 10.0 mW in the DCO (fourth full
-pass, sign-off). The
+cells, 19.4 mW in the clock trees and 10.0 mW in the macros, the DCO's
+stated 9.6 mW among them (fourth full pass and release 1.0 run,
+sign-off). The
 sign-off analysis of the core rails leaves out the pad cells' own current
 and does not analyse ``IOVDD`` and ``IOVSS``, so the I/O supply current
 and drop are not measured. The activity comes from a simulation without
@@ -255,11 +259,11 @@ Release 1.0).
 ----------------
 
 Table 4 gives the budgets at the pads (Interface, section 3) and the worst
-setup slack that the whole sign-off run of the second full pass found for
+setup slack that the release 1.0 run's whole sign-off found for
 each group of ports over the slow, typical and fast corners, with a 10 pF
 load and 1.0 ns input transitions. Hold is met on every port.
 
-.. list-table:: Table 4. Board timing, second full pass
+.. list-table:: Table 4. Board timing, release 1.0 run
    :header-rows: 1
    :widths: 24 46 16 14
 
@@ -270,24 +274,24 @@ load and 1.0 ns input transitions. Hold is met on every port.
    * - ``rx_data[n]``, ``rx_fsync[n]``
      - change 0 to 18 ns after the falling edge of ``rx_bclk[n]``, sampled
        on the next rising edge
-     - +0.78 ns
+     - +0.73 ns
      - fast
    * - ``tx_data[n]``, ``tx_fsync[n]``
      - launched on the falling edge of ``tx_bclk[n]``, valid 16 ns before
        its next rising edge at the pad
-     - +1.68 ns
+     - +1.66 ns
      - slow
    * - ``ring_din``
      - 50 ns after the rising edge of ``ring_clk``
-     - +44.47 ns
+     - +44.53 ns
      - slow
    * - ``ring_dout``
      - output delay 50 ns to the rising edge of ``ring_clk``
-     - +40.69 ns
+     - +40.64 ns
      - slow
    * - ``scan_out[i]``, shift mode
      - output delay 16 ns of the 40 ns shift period
-     - +13.03 ns
+     - +13.70 ns
      - slow
 
 ``rst_n`` and ``wclk_in`` are asynchronous and synchronized in the core.

@@ -191,7 +191,7 @@ and the growth table.
        wire, 399,725 vias, 0 violations, 0 opens, 0 shorts
    * - power, ir
      - pass
-     - 92.72 mW at the typical corner (pads 36.8, clock 19.4, DCO 10.0);
+     - 92.72 mW at the typical corner (pads 36.8, clock 19.4, macros 10.0, the DCO's stated 9.6 among them);
        drop 0.42% on VDD (5.04 mV), 0.41% on VSS, 0.39% on AVDD, 0.46% on
        AVSS
    * - drc
