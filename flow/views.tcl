@@ -88,6 +88,14 @@ if {$step eq "timing"} {
         $sram_dir/lib/${sram_2p}_slow_1p08V_125C.lib \
         $project_root/views/asrc_dco_slow.lib]
     }
+    typ {
+      set libraries [list \
+        $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+        $io_dir/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+        $sram_dir/lib/${sram_1p}_typ_1p20V_25C.lib \
+        $sram_dir/lib/${sram_2p}_typ_1p20V_25C.lib \
+        $project_root/views/asrc_dco_typ.lib]
+    }
     fast {
       set libraries [list \
         $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -97,11 +105,13 @@ if {$step eq "timing"} {
         $project_root/views/asrc_dco_fast.lib]
     }
     default {
-      utl::error FLW 74 "VIEW_CORNER must be slow or fast, not $corner"
+      utl::error FLW 74 "VIEW_CORNER must be slow, typ or fast, not $corner"
     }
   }
 
-  set spef $build_dir/5_eco_$corner.spef
+  # The typical corner takes the extraction as written; the flow scales the
+  # capacitance by 1.12 for the slow corner and 0.88 for the fast one
+  set spef [expr {$corner eq "typ" ? "$build_dir/5_eco.spef" : "$build_dir/5_eco_$corner.spef"}]
   set sdc  $project_root/constraints/func.sdc
   foreach input [concat $libraries [list $spef $sdc]] {
     if {![file readable $input]} {

@@ -130,9 +130,13 @@ exits with an error after ``make views``.
 =====================
 
 - The layout check's utilization, 57.0% (listed in signoff/pending).
-- The hand-off views are built by ``make views`` and not committed; the
-  Liberty models cover the slow and fast corners, which the flow times,
-  and not the typical corner, which sign-off also reads.
+- The hand-off views are built by ``make views`` and not committed. At
+  commit 1223077 the Liberty models and SPEF covered the slow and fast
+  corners only; the commit after this record adds the typical corner
+  (``make views`` on the release build folder wrote
+  ``hearthstone_func_typ.lib``, whose ``ring_dout`` rise delays lie
+  between the slow and fast models'), which release 1.0 itself does not
+  hold.
 - The bench took 42 s in a CI dry run on a loaded machine (34.4 s in this
   run); the 30 s aimed at is not reached.
 - The DCO's timing arcs, power and current are the analog team's

@@ -168,13 +168,16 @@ sign-off run takes about two hours, most of it in DRC.
 
 writes the hand-off views of the final layout into `build/views/`: the
 GDS with fill and seal ring (`hearthstone.gds`), a LEF abstract
-(`hearthstone.lef`), a Liberty timing model in `func` at the slow and
-fast corners (`hearthstone_func_slow.lib`, `hearthstone_func_fast.lib`,
-each written in a session with only its corner loaded), the netlist
+(`hearthstone.lef`), a Liberty timing model in `func` at the slow,
+typical and fast corners (`hearthstone_func_slow.lib`,
+`hearthstone_func_typ.lib`, `hearthstone_func_fast.lib`, each written in
+a session with only its corner loaded), the netlist
 without and with physical cells (`hearthstone.v`,
 `hearthstone_physical.v`) and with supply pins for LVS
 (`hearthstone_lvs.v`), the SPEF of each corner (`hearthstone_slow.spef`,
-`hearthstone_fast.spef`), the SDC of each mode as sign-off reads it, and
+`hearthstone_typ.spef`, `hearthstone_fast.spef`; the typical one is the
+extraction as written, the others carry the flow's capacitance scaling of
+1.12 and 0.88), the SDC of each mode as sign-off reads it, and
 the pad list (`pad_list.csv`, also written to doc/pad_list.rst).
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`,
