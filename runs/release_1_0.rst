@@ -141,3 +141,8 @@ exits with an error after ``make views``.
   run); the 30 s aimed at is not reached.
 - The DCO's timing arcs, power and current are the analog team's
   estimates; sign-off times the port against them.
+- ``test=pll_lock`` with ``+seed=7``, ``+seed=8`` and ``+seed=9`` fails
+  (run by hand on the bench of commit 1223077 built by ``make
+  loop-latency``, seeds 3 to 12): "following the word clock at +500 ppm:
+  MCLK at 488.3 ppm, 500.0 +- 10.0 ppm expected within 400 frames". The
+  other seeds pass; sign-off runs seed 1. The cause is not found.

@@ -106,6 +106,13 @@ project's own `make loop-latency`. It leaves open, as listed misses:
   sign-off command's advice of 40 s (a note there, not a failure) and the
   30 s aimed at;
 - setup slack at the slow corner is +0.0186 ns, met with little margin;
+- `test=pll_lock` fails with `+seed=7`, `+seed=8` and `+seed=9` (seeds 1
+  to 6 and 10 to 12 pass; sign-off's runs use seed 1): after the step of
+  the word clock to +500 ppm, no 16-frame measurement of MCLK lands within
+  500 +/- 10 ppm in 400 frames, the last reading 488.3 ppm. That is 2^-11,
+  the MCLK step that one count of phase error gives at the proportional
+  gain of 21 that the run sets; whether the loop dithers by a count at
+  that gain or the measurement window falls badly is not yet found;
 - the DCO's timing, power and views rest on the analog team's estimates
   (doc/dco_handoff.rst).
 
