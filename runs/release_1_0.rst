@@ -145,4 +145,10 @@ exits with an error after ``make views``.
   (run by hand on the bench of commit 1223077 built by ``make
   loop-latency``, seeds 3 to 12): "following the word clock at +500 ppm:
   MCLK at 488.3 ppm, 500.0 +- 10.0 ppm expected within 400 frames". The
-  other seeds pass; sign-off runs seed 1. The cause is not found.
+  other seeds pass; sign-off runs seed 1. The tuning words at the DCO pins
+  (the probe's ``+latency_debug`` print) show the loop resting at 519 ppm
+  for over a hundred frames and then at 488 ppm, one integrator step
+  (30.5 ppm at the run's integral gain of 17) on either side of the word
+  clock, with the phase error at 0. The bench of the commit after this
+  record allows one integrator step in those readings; release 1.0 holds
+  the earlier bench.
