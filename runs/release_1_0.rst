@@ -87,7 +87,11 @@ folder named in its header differs).
        VDD (5.04 mV), 0.41% on VSS, 4.74 mV on AVDD and 5.49 mV on AVSS
        at the DCO
    * - drc, lvs
-     - no marker; LVS 27 of 27 items, "0 shorts", "0 port faults",
+     - no marker; the ``--release`` run reports "ran 591 KLayout rules,
+       density", the ``make signoff`` run "ran 863 KLayout rules,
+       density", as in the fourth pass (the command does not say why the
+       counts differ); 825 Pad.fR markers inside the kit's pad cells,
+       checked as black boxes, not counted; LVS 27 of 27 items, "0 shorts", "0 port faults",
        "compared 185646 instances, 55767 nets and 51 ports"
    * - goals
      - capacity 3,194 ksps (at least 3,072); die 6,461,764 um2 (at most
