@@ -18,7 +18,9 @@ to GDS in a clean clone of commit 2b02632 whose build folder began empty,
 then ran `make signoff SIGNOFF_FLAGS=--record` in the same clone at
 commit 1223077, which changes no input of any layout stage, and beside it
 `signoff run signoff/hearthstone.toml --release`. Both end SIGNOFF PASS:
-29 checks pass, and lock (no locked copy beside a clone), frozen, rebuilt,
+29 checks pass with `--release`, record among them, and 28 in the
+`--record` run, whose record check writes the figures instead of
+comparing them; lock (no locked copy beside a clone), frozen, rebuilt,
 levels and faults have nothing to judge. The layout repeats the fourth
 full pass's (`build/run6`) figure for figure. The project's own checks
 pass except the layout check's utilization, a listed miss (see Status).
@@ -122,7 +124,10 @@ project's own `make loop-latency`. It leaves open, as listed misses:
 
 The hand-off views come from `make views` on the release build folder;
 they are not committed. A later release adds a row here, and commit
-1223077 stays buildable by `make signoff`.
+1223077 stays buildable by `make signoff`. Since 1.0, `make views` also
+writes the typical corner's Liberty model and SPEF, and the bench allows
+one integrator step in its MCLK readings (CI dry run at commit 31a4cf9:
+bench 19 of 19 items, mutants 90% and 75%); neither changes the layout.
 
 ## Layout of the repository
 
