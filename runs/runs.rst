@@ -29,7 +29,7 @@ standard-cell area without filler.
      - n/a
      - n/a
      - 639,738
-     - synth_first.rst
+     - First Synthesis and Lane Count
    * - placement trial, four macros in row B
      - (scratch)
      - global route estimate
@@ -39,7 +39,7 @@ standard-cell area without filler.
      - 3,928
      - n/a
      - 815,268
-     - place_first.rst
+     - First Full Placement
    * - placement, coef1 in the upper region
      - dbaa3ad
      - placement
@@ -49,7 +49,7 @@ standard-cell area without filler.
      - 0
      - n/a
      - 818,548
-     - place_first.rst
+     - First Full Placement
    * - first clock tree and detailed route
      - fc5e7c5 (back-end scripts uncommitted at the run)
      - detailed route, 0 violations; no checkpoint (script error after routing)
@@ -59,7 +59,7 @@ standard-cell area without filler.
      - 0
      - 0 (router)
      - not read
-     - cts_route_first.rst
+     - First Clock Tree and Routing
    * - first sign-off reading of a routed chip (layout, decks and timing groups)
      - 0fee0ae (back-end scripts), RTL before the freeze
      - GDS with fill and seal ring
@@ -69,7 +69,7 @@ standard-cell area without filler.
      - 0
      - 13 rules (NW.b1 396 markers, density, fill at the seal ring)
      - 900,343 (sign-off count)
-     - signoff_first.rst
+     - First Sign-off Runs
    * - first full pass, whole sign-off
      - 1ee502a
      - GDS with fill and seal ring, sign-off of both modes at three corners
@@ -79,7 +79,7 @@ standard-cell area without filler.
      - 0
      - fill near wires (fixed after), NW.b1 396, one Metal2 window; LVS 1,716 shorts, clean after the fill fix
      - 955,842 (sign-off count)
-     - signoff_first.rst
+     - First Sign-off Runs
    * - second full pass, whole sign-off
      - 39da0ee (flow), 330bf1d (pending)
      - GDS with fill and seal ring, sign-off of both modes at three corners: SIGNOFF OPEN, 26 checks pass
@@ -89,7 +89,7 @@ standard-cell area without filler.
      - 0
      - 0 (DRC and LVS pass)
      - 952,473 (sign-off count)
-     - signoff_second.rst
+     - Second Full Pass
    * - second pass, ECO of b44f8ec on its routed database
      - b44f8ec
      - final database, no GDS; ``signoff --only slack,clocks,electrical,placement,equiv``
@@ -99,7 +99,7 @@ standard-cell area without filler.
      - n/a
      - not run
      - 952,634 (sign-off count)
-     - signoff_second.rst
+     - Second Full Pass
    * - third pass (frozen RTL, MCLK mux held at the DCO), to GDS
      - de7de79 (flow), a55adc5 (``shift`` constraints of its ECO)
      - GDS with fill and seal ring; ``signoff --only slack,clocks,electrical``
@@ -109,7 +109,7 @@ standard-cell area without filler.
      - 0
      - not run
      - 945,772 (to routing, growth report)
-     - closure_third.rst
+     - Third Pass and Trials
    * - clock tree trials on one placement of the fourth-pass netlist
      - (scratch copies of ``flow/cts.tcl``)
      - clock tree and its repair, three trees
@@ -119,7 +119,7 @@ standard-cell area without filler.
      - n/a
      - n/a
      - n/a
-     - closure_third.rst
+     - Third Pass and Trials
    * - fourth pass, first attempt (``build/run5``)
      - 6020ea5 (RTL), working tree of a55adc5 (flow)
      - global route repair; stopped with signal 11 in ``GlobalRouter::removeNet``; die 2,545 um
@@ -129,7 +129,7 @@ standard-cell area without filler.
      - 0
      - n/a
      - 805,058 (placed)
-     - closure_third.rst
+     - Third Pass and Trials
    * - fourth full pass (``build/run6``), whole sign-off by ``make signoff``
      - 6020ea5 (RTL), 09f3c7b (flow), e47d4ba (sign-off clone)
      - GDS with fill and seal ring, sign-off of both modes at three corners: SIGNOFF PASS, 29 checks pass
@@ -139,7 +139,7 @@ standard-cell area without filler.
      - 0
      - 0 (DRC and LVS pass)
      - 909,013 (sign-off count)
-     - signoff_fourth.rst
+     - Fourth Full Pass
    * - release 1.0 run (clean clone, build folder begun empty), ``make signoff`` and ``signoff run --release``
      - 2b02632 (layout), 1223077 (sign-off and own checks)
      - synthesis to GDS with fill and seal ring, whole sign-off twice: SIGNOFF PASS, and PASS with ``--release``; 29 checks pass
@@ -149,4 +149,14 @@ standard-cell area without filler.
      - 0
      - 0 (DRC and LVS pass)
      - 909,013 (sign-off count)
-     - release_1_0.rst
+     - Release 1.0
+   * - bench run time, eleven runs on an idle machine, with a profile
+     - f221da6
+     - RTL bench only: 11 of 11 runs pass, 23.9 s for 40.5 ms simulated
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Bench Run Time

@@ -12,8 +12,8 @@ and is implemented flat as one level.
 ![Routed chip](runs/layout.png)
 
 The table gives the specification's targets against the measured
-figures of the release 1.0 run, described in the run record Release 1.0
-(runs/release_1_0.rst). That run built the chip by `make` from synthesis
+figures of the release 1.0 run, described in the run record Release 1.0.
+That run built the chip by `make` from synthesis
 to GDS in a clean clone of commit 2b02632 whose build folder began empty,
 then ran `make signoff SIGNOFF_FLAGS=--record` in the same clone at
 commit 1223077, which changes no input of any layout stage, and beside it
@@ -106,7 +106,10 @@ project's own `make loop-latency`. It leaves open, as listed misses:
 - the bench's eleven runs took 34.4 s together in the release run's
   sign-off and 42 s in a CI dry run on a loaded machine, against the
   sign-off command's advice of 40 s (a note there, not a failure) and the
-  30 s aimed at;
+  30 s aimed at; 23.9 s on an idle machine. Six runs load the whole
+  coefficient table at the ring's specified rate (2.92 ms each, 17.5 of
+  the 40.5 ms simulated), and the rest follows the specification's fade
+  and tag spans, so no run was shortened (run record Bench Run Time);
 - setup slack at the slow corner is +0.0186 ns, met with little margin;
 - in release 1.0, `test=pll_lock` fails with `+seed=7`, `+seed=8` and
   `+seed=9` (seeds 1 to 6 and 10 to 12 pass; sign-off's runs use seed 1):
@@ -120,7 +123,7 @@ project's own `make loop-latency`. It leaves open, as listed misses:
   their tolerance plus one integrator step, and `test=pll_lock` and
   `test=pll_switch` then pass with seeds 1 to 12;
 - the DCO's timing, power and views rest on the analog team's estimates
-  (doc/dco_handoff.rst).
+  (DCO Hand-off, doc/).
 
 The hand-off views come from `make views` on the release build folder;
 they are not committed. A later release adds a row here, and commit
