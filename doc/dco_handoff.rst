@@ -105,7 +105,9 @@ Liberty views and of the model.
 The model makes MCLK from the formula of Table 1, with the half period
 worked out again at every edge, so that the frequency follows each new
 word. It takes ``tune`` on the rising edge of ``clk`` while
-``tune_strobe`` is 1, and starts from 2^23. The oscillator starts at a
+``tune_strobe`` is 1. Its power-up word is not given, so the model
+starts from a random word over the whole range, and only the PLL's strobe
+of 2^23 after reset brings MCLK to the centre. The oscillator starts at a
 random phase within the first 40 ns, and its 16-bit count of MCLK rising
 edges starts at a random value. ``period_count`` is the Gray code of that
 count, registered on the rising edge of ``clk``. The model has no delays
@@ -472,7 +474,7 @@ replace before the views can be taken as final.
      - not stated
      - The constraints allow 1.20 ns of setup uncertainty on MCLK.
    * - Word before the first strobe
-     - 2^23 in the model
+     - random in the model
      - The PLL strobes 2^23 after reset, so any power-up word is
        replaced.
    * - Strobe during scan shift

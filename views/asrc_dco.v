@@ -24,8 +24,10 @@ module asrc_dco (
   real        half_period_ns;
   real        next_edge_ns;
 
-  // Tuning word
-  initial tune_q = 24'h80_0000;
+  // Tuning word. The power-up word is not given for the DCO, so it is
+  // drawn at random over the whole range, and only the strobe after reset
+  // brings MCLK to the centre.
+  initial tune_q = 24'($urandom);
 
   always @(posedge clk) begin
     if (tune_strobe) begin
