@@ -160,3 +160,13 @@ standard-cell area without filler.
      - n/a
      - n/a
      - Bench Run Time
+   * - release 1.1 runs (clean clones of e359ac6 and d112bfb with the release 1.0 build folder), ``make signoff`` and ``signoff run --release`` at each
+     - e359ac6, d112bfb (layout of 2b02632)
+     - whole sign-off four times: SIGNOFF PASS, 29 checks each; mutants 90% and 75% at e359ac6, 93.3% and 80% at d112bfb
+     - +0.0186 (sign-off, slow corner)
+     - 0
+     - +0.049 (fast corner)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 909,013 (sign-off count)
+     - Release 1.1, Mutant Survivors

@@ -12,41 +12,40 @@ and is implemented flat as one level.
 ![Routed chip](runs/layout.png)
 
 The table gives the specification's targets against the measured
-figures of the release 1.0 run, described in the run record Release 1.0.
-That run built the chip by `make` from synthesis
-to GDS in a clean clone of commit 2b02632 whose build folder began empty,
-then ran `make signoff SIGNOFF_FLAGS=--record` in the same clone at
-commit 1223077, which changes no input of any layout stage, and beside it
-`signoff run signoff/hearthstone.toml --release`. Both end SIGNOFF PASS:
-29 checks pass with `--release`, record among them, and 28 in the
-`--record` run, whose record check writes the figures instead of
-comparing them; lock (no locked copy beside a clone), frozen, rebuilt,
-levels and faults have nothing to judge. The layout repeats the fourth
-full pass's (`build/run6`) figure for figure. The project's own checks
-pass except the layout check's utilization, a listed miss (see Status).
+figures of release 1.1, described in the run records Release 1.1 and
+Release 1.0. The release 1.0 run built the chip by `make` from synthesis
+to GDS in a clean clone of commit 2b02632 whose build folder began empty.
+No input of any layout stage has changed since, and the release 1.1 runs
+took a clean clone of commit d112bfb with a copy of that build folder, in
+which `make signoff` redid no layout stage: the whole sign-off, the own
+checks and `make views` ran there, and beside them `signoff run
+signoff/hearthstone.toml --release`. Both end SIGNOFF PASS with 29 checks,
+record among them; lock (no locked copy beside a clone), frozen, rebuilt,
+levels and faults have nothing to judge. The project's own checks pass
+except the layout check's utilization, a listed miss (see Status).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV | 8.70 ns, slack >= 0 | +0.0186 ns (`u_core.u_sched.round_q[3]` to `u_core.u_lane0.req_q`); typical +1.01 ns, fast +0.73 ns | release 1.0, sign-off |
-| Hold, both modes, all corners | slack >= 0 | +0.049 ns worst (fast corner); `shift` met | release 1.0, sign-off |
-| Transmit and receive budgets | 16 ns and 18 ns | met at every corner | release 1.0, sign-off |
-| Clock slew, typical corner | 150 ps | 64.4 ps worst, on 6,883 clock pins | release 1.0, sign-off |
-| Pin loads and slews | Liberty's limits | met, the DCO's `mclk` pin (100 fF) among them | release 1.0, sign-off |
-| Conversion capacity | >= 3,072 ksps | 3,194 ksps | bench `test=workload`, release 1.0 sign-off |
-| Period count to tuning word | within 6 core cycles | 5 core cycles from the capture of the count to the launch of the word (pin to pin: a count that the DCO registers on edge k reaches the strobe that it reads on edge k + 7) | `make loop-latency` (`test=pll_lock`, `test=pll_switch`) in the release 1.0 run's own checks |
-| Standard cells | about 31,000 | 42,755 synthesized (two lanes); 55,323 on the final layout, no filler | release 1.0, sign-off size check and growth report of the fourth pass |
-| Utilization, cells and macros over the core | 52% | 52.1% at floorplan, 54.0% placed, 57.0% on the final layout | release 1.0, layout check |
-| Die | square | 2,542 x 2,542 um (the locked outline), core 1,821.6 x 1,822.0 um | release 1.0, sign-off goals |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, ports on the bond pads' Metal5 | release 1.0, layout check |
-| Power at the workload | | 92.72 mW at the typical corner (pads 36.8 mW, clock 19.4 mW, macros 10.0 mW, the DCO's stated 9.6 mW among them) | release 1.0, sign-off |
-| Static IR drop per core rail | 3% | 0.42% on VDD and 0.41% on VSS (5.04 and 4.89 mV) | release 1.0, sign-off |
-| AVDD drop at 8 mA from the pad's core-side pin | 2% (24 mV) | 7.48 mV on AVDD and 8.26 mV on AVSS (sign-off's own analysis: 4.74 and 5.49 mV) | `make ir-em-check` on the release 1.0 run's sign-off currents |
-| Current density, every grid segment | within the LEF's DC limits | worst segment at 57.1% of its limit (Metal3 of AVSS); core rails 52.4% (a Metal1 pin of VDD) | `make ir-em-check`, release 1.0 |
-| AVDD isolated | AVDD and AVSS apart from VDD and VSS | LVS: "0 shorts", "0 port faults", "compared 185646 instances, 55767 nets and 51 ports" (by count the 45 signal bits and the six supply nets, AVDD and AVSS among them); IR: "drop/AVDD ... 4.74 mV at u_dco", "drop/AVSS ... 5.49 mV at u_dco", each net fed from its own pad; the DCO is a black box | release 1.0, sign-off |
-| Mutants caught | 85% of 30, 70% of 20 | 90% (27 of 30) and 75% (15 of 20) | release 1.0, sign-off |
-| RTL coverage | 90% lines and branches | 99.0% lines (1,436 of 1,451), 97.8% branches (585 of 598) | release 1.0, sign-off |
-| DRC, LVS, antennas, density | clean | all pass, 0 markers counted; LVS 27 of 27 items; routing 0 violations, 0 opens, 0 shorts | release 1.0, sign-off |
-| Equivalence to the synthesized netlist and to the RTL | proved | both pass | release 1.0, sign-off |
+| Core clock, slow corner with 5% OCV | 8.70 ns, slack >= 0 | +0.0186 ns (`u_core.u_sched.round_q[3]` to `u_core.u_lane0.req_q`); typical +1.01 ns, fast +0.73 ns | release 1.1, sign-off |
+| Hold, both modes, all corners | slack >= 0 | +0.049 ns worst (fast corner); `shift` met | release 1.1, sign-off |
+| Transmit and receive budgets | 16 ns and 18 ns | met at every corner | release 1.1, sign-off |
+| Clock slew, typical corner | 150 ps | 64.4 ps worst, on 6,883 clock pins | release 1.1, sign-off |
+| Pin loads and slews | Liberty's limits | met, the DCO's `mclk` pin (100 fF) among them | release 1.1, sign-off |
+| Conversion capacity | >= 3,072 ksps | 3,194 ksps | bench `test=workload`, release 1.1 sign-off |
+| Period count to tuning word | within 6 core cycles | 5 core cycles from the capture of the count to the launch of the word (pin to pin: a count that the DCO registers on edge k reaches the strobe that it reads on edge k + 7) | `make loop-latency` (`test=pll_lock`, `test=pll_switch`) in the release 1.1 run's own checks |
+| Standard cells | about 31,000 | 42,755 synthesized (two lanes); 55,323 on the final layout, no filler | release 1.1, sign-off size check and growth report of the fourth pass |
+| Utilization, cells and macros over the core | 52% | 52.1% at floorplan, 54.0% placed, 57.0% on the final layout | release 1.1, layout check |
+| Die | square | 2,542 x 2,542 um (the locked outline), core 1,821.6 x 1,822.0 um | release 1.1, sign-off goals |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, ports on the bond pads' Metal5 | release 1.1, layout check |
+| Power at the workload | | 92.72 mW at the typical corner (pads 36.8 mW, clock 19.4 mW, macros 10.0 mW, the DCO's stated 9.6 mW among them) | release 1.1, sign-off |
+| Static IR drop per core rail | 3% | 0.42% on VDD and 0.41% on VSS (5.04 and 4.89 mV) | release 1.1, sign-off |
+| AVDD drop at 8 mA from the pad's core-side pin | 2% (24 mV) | 7.48 mV on AVDD and 8.26 mV on AVSS (sign-off's own analysis: 4.74 and 5.49 mV) | `make ir-em-check` on the release 1.1 run's sign-off currents |
+| Current density, every grid segment | within the LEF's DC limits | worst segment at 57.1% of its limit (Metal3 of AVSS); core rails 52.4% (a Metal1 pin of VDD) | `make ir-em-check`, release 1.1 |
+| AVDD isolated | AVDD and AVSS apart from VDD and VSS | LVS: "0 shorts", "0 port faults", "compared 185646 instances, 55767 nets and 51 ports" (by count the 45 signal bits and the six supply nets, AVDD and AVSS among them); IR: "drop/AVDD ... 4.74 mV at u_dco", "drop/AVSS ... 5.49 mV at u_dco", each net fed from its own pad; the DCO is a black box | release 1.1, sign-off |
+| Mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30) and 80% (16 of 20); the six survivors and their reasons in the run record Mutant Survivors | release 1.1, sign-off |
+| RTL coverage | 90% lines and branches | 99.0% lines (1,436 of 1,451), 97.8% branches (585 of 598) | release 1.1, sign-off |
+| DRC, LVS, antennas, density | clean | all pass, 0 markers counted; LVS 27 of 27 items; routing 0 violations, 0 opens, 0 shorts | release 1.1, sign-off |
+| Equivalence to the synthesized netlist and to the RTL | proved | both pass | release 1.1, sign-off |
 
 ## Status
 
@@ -57,7 +56,7 @@ routing, an ECO stage on extracted parasitics in both modes, filler, fill,
 seal ring, GDS and the hand-off views. The flow times the slow corner with
 1.12 times the extracted capacitance and the fast one with 0.88 times, as
 sign-off's parasitics do; its slack after the ECO (+0.019 ns) equals
-sign-off's (+0.0186 ns) on the fourth pass and on the release 1.0 run.
+sign-off's (+0.0186 ns) on the fourth pass and on the release runs.
 `make signoff` runs the whole sign-off, the project's own checks and
 `make views`.
 
@@ -79,7 +78,7 @@ estimator keeps local copies of two settings (`u_core.u_regs.timeout_q` to
 `u_core.u_est.period_q` −0.50 ns on the third pass's routed database).
 Review rows A2 and A3 of the design review cover the change. The bench
 passes on it, with coverage at 99.0% of lines and 97.8% of branches and
-the mutant score at 90% and 75% in the release 1.0 run.
+the mutant score at 93.3% and 80% in the release 1.1 run.
 
 The chip is one level, so flat timing across a hierarchy does not apply.
 
@@ -94,8 +93,13 @@ nothing: both pads carry only the DCO's supply.
 | Release | Commit | Sign-off run | Verdict |
 |---|---|---|---|
 | 1.0 | 1223077 | release 1.0 run (run record Release 1.0): layout built from an empty build folder in a clean clone, `make signoff` and `signoff run --release` on it | SIGNOFF PASS, and PASS with `--release` |
+| 1.1 | d112bfb | release 1.1 runs (run record Release 1.1): the release 1.0 layout, whose inputs are unchanged, `make signoff` and `signoff run --release` in a clean clone | SIGNOFF PASS, and PASS with `--release` |
 
-Release 1.0 closes every target of the specification that the sign-off
+Release 1.1 keeps the layout of release 1.0. It adds the typical corner
+to the hand-off views, a bench that allows one integrator step in its
+MCLK readings, a DCO model that powers up at a random tuning word, and
+two bench checks that catch two more mutants (run record Mutant
+Survivors). It closes every target of the specification that the sign-off
 command judges, and the loop latency (5 of at most 6 core cycles) by the
 project's own `make loop-latency`. It leaves open, as listed misses:
 
@@ -103,34 +107,32 @@ project's own `make loop-latency`. It leaves open, as listed misses:
   against the plan's 52% +/- 3 (`signoff/pending`), limited by placement
   and repair buffers (9,396 cells), the clock trees (1,326 cells) and hold
   cells (440);
-- the bench's eleven runs took 34.4 s together in the release run's
-  sign-off and 42 s in a CI dry run on a loaded machine, against the
-  sign-off command's advice of 40 s (a note there, not a failure) and the
-  30 s aimed at; 23.9 s on an idle machine. Six runs load the whole
+- the bench's eleven runs took 38.8 s together in the release 1.1
+  `--release` run and 42 s in a CI dry run on a loaded machine, against
+  the sign-off command's advice of 40 s (a note there, not a failure) and
+  the 30 s aimed at; 23.9 s on an idle machine. Six runs load the whole
   coefficient table at the ring's specified rate (2.92 ms each, 17.5 of
   the 40.5 ms simulated), and the rest follows the specification's fade
   and tag spans, so no run was shortened (run record Bench Run Time);
+- six mutants survive: four that no check at the pins can see within the
+  specification, and the two receive reset synchronizers (16 and 93), for
+  which no sound check was built (run record Mutant Survivors);
 - setup slack at the slow corner is +0.0186 ns, met with little margin;
-- in release 1.0, `test=pll_lock` fails with `+seed=7`, `+seed=8` and
-  `+seed=9` (seeds 1 to 6 and 10 to 12 pass; sign-off's runs use seed 1):
-  after the step of the word clock to +500 ppm, no 16-frame measurement
-  of MCLK lands within 500 +/- 10 ppm in 400 frames, the last reading
-  488.3 ppm. The tuning words at the DCO pins show the cause: at the
-  run's integral gain of 17 the integrator moves in steps of 30.5 ppm,
-  and the loop rests for over a hundred frames at 519 ppm and then at
-  488 ppm, one step on either side of the word clock, while the phase
-  error stays at 0. The bench after the release holds those readings to
-  their tolerance plus one integrator step, and `test=pll_lock` and
-  `test=pll_switch` then pass with seeds 1 to 12;
 - the DCO's timing, power and views rest on the analog team's estimates
   (DCO Hand-off, doc/).
 
+Release 1.0 held a bench in which `test=pll_lock` failed with `+seed=7`,
+`+seed=8` and `+seed=9` (sign-off's runs use seed 1): after the step of
+the word clock to +500 ppm the loop rested one integrator step (30.5 ppm
+at the run's integral gain of 17) on either side of the word clock, with
+the phase error at 0, and no MCLK reading landed within 500 +/- 10 ppm.
+From release 1.1 the bench allows that step, and `test=pll_lock` and
+`test=pll_switch` pass with seeds 1 to 12. Release 1.0's hand-off views
+have no typical corner.
+
 The hand-off views come from `make views` on the release build folder;
-they are not committed. A later release adds a row here, and commit
-1223077 stays buildable by `make signoff`. Since 1.0, `make views` also
-writes the typical corner's Liberty model and SPEF, and the bench allows
-one integrator step in its MCLK readings (CI dry run at commit 31a4cf9:
-bench 19 of 19 items, mutants 90% and 75%); neither changes the layout.
+they are not committed. A later release adds a row here, and each
+release's commit stays buildable by `make signoff`.
 
 ## Layout of the repository
 
