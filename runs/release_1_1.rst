@@ -119,8 +119,10 @@ threads and reported no marker.
 
 - The layout check's utilization, 57.0% (listed in signoff/pending).
 - The bench's eleven runs took 38.8 s under load in the ``--release``
-  run and 23.9 s on an idle machine (run record Bench Run Time), against
-  the 30 s aimed at.
+  run, 39.2 s in a CI dry run of commit d112bfb (``.ci/run`` on a clean
+  clone with an empty HOME: CI PASS in 13 min 1 s, mutants 2 of 2 items)
+  and 23.9 s on an idle machine (run record Bench Run Time), against the
+  30 s aimed at.
 - Six mutants survive, each with its reason in the run record Mutant
   Survivors; two of them (16 and 93, the receive reset synchronizers) have
   no check that was judged sound.

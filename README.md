@@ -108,7 +108,8 @@ project's own `make loop-latency`. It leaves open, as listed misses:
   and repair buffers (9,396 cells), the clock trees (1,326 cells) and hold
   cells (440);
 - the bench's eleven runs took 38.8 s together in the release 1.1
-  `--release` run and 42 s in a CI dry run on a loaded machine, against
+  `--release` run and 39.2 s in a CI dry run of commit d112bfb, both on a
+  loaded machine, against
   the sign-off command's advice of 40 s (a note there, not a failure) and
   the 30 s aimed at; 23.9 s on an idle machine. Six runs load the whole
   coefficient table at the ring's specified rate (2.92 ms each, 17.5 of
