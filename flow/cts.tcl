@@ -205,24 +205,30 @@ if {$step eq "tree"} {
   $mclk_mux setPlacementStatus FIRM
 
   # Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters
-  # have at most 8 sinks. Buffers 200 um apart and leaf clusters up to
-  # 150 um wide gave the core tree its smallest spread (0.50 ns at the slow
-  # corner against 0.67 to 0.77 ns for 100 um and 60 um). Buffers 400 um
-  # apart took 0.5 ns off the mean insertion but widened the spread by
-  # 0.28 ns, for the same worst slack after repair (runs record Closure
-  # Runs). Left to itself the builder drives every leaf cluster with a
-  # buf_16; a buf_8 gives the same arrivals there at half the area and
-  # input load. The builder's own balancing of macro against register
-  # trees is turned off, since it stops on the bit clock mux, and the
-  # macros are hung by hand.
+  # have at most 8 sinks. Leaf clusters up to 150 um wide gave the core
+  # tree its smallest spread (0.50 ns at the slow corner against 0.67 to
+  # 0.77 ns for 100 um and 60 um). The builder's own balancing of macro
+  # against register trees is turned off, since it stops on the bit clock
+  # mux, and the macros are hung by hand.
+  #
+  # Buffer sizes (run record Release 1.2, clock trees): with buf_16 allowed
+  # the builder put 487 of them on the levels above the leaves, most
+  # driving one or two buffers, and a buf_8 on each of 826 leaves, 41,573
+  # um2 in all. Trial trees on release 1.1's placement, timed there on the
+  # placement estimate: buf_8 above the leaves took the trees to 30,970
+  # um2 with a core insertion of 2.27 to 2.78 ns; buf_4 at the leaves as
+  # well, to 23,477 um2; and buffers 300 um apart rather than 200, to
+  # 21,306 um2 with a core insertion of 2.01 to 2.50 ns, against 2.17 to
+  # 2.66 ns for the release 1.1 tree. A buf_4 leaf drives its 8 sinks with
+  # a mean clock-pin slew of 86 ps at the slow corner (51 ps before).
   clock_tree_synthesis \
-    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -root_buf sg13g2_buf_16 \
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+    -root_buf sg13g2_buf_8 \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
     -sink_clustering_max_diameter 150 \
-    -sink_clustering_buffer sg13g2_buf_8 \
-    -distance_between_buffers 200 \
+    -sink_clustering_buffer sg13g2_buf_4 \
+    -distance_between_buffers 300 \
     -dont_use_dummy_load \
     -no_insertion_delay \
     -repair_clock_nets
@@ -514,11 +520,19 @@ set_false_path -to $tx_outputs
 
 # The test mode net is held constant in the functional constraints, which
 # hides its slew from repair, so it is freed for the electrical repair.
-# Wires longer than 250 um are buffered: the placement estimate gives such
-# a wire a third of the capacitance that extraction finds after routing, and
-# single gates on 500 um nets of the crossbar read path missed by 3.4 ns.
+# Wires longer than 1 mm are buffered. The limit was 250 um while single
+# gates on 500 um nets of the crossbar read path missed by 3.4 ns after
+# routing (placement estimates give such a wire a third of the capacitance
+# that extraction finds); those paths crossed the die then. At 250 um the
+# limit put 3,270 buffers (47,000 um2) on release 1.1's nets whatever their
+# slack. On release 1.2's timing-driven placement, trials of 250, 400, 600
+# and 1,000 um and no limit, each timed on global routes after the route
+# stage's repair, gave the core clock -0.52, -0.30, -0.32, -0.42 and
+# -0.40 ns for 863,542, 846,735, 840,388, 831,857 and 829,344 um2
+# of cells (run record Release 1.2, wire buffers), so setup repair now
+# buffers what timing needs.
 unset_case_analysis [get_ports test_mode]
-repair_design -max_wire_length 250 -slew_margin 20 -cap_margin 20
+repair_design -max_wire_length 1000 -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 

@@ -97,16 +97,22 @@ foreach row [$block getRows] {
 # Target density: the cells' share of the rows left after the macro
 # keep-outs (0.40 at 52% utilization) plus 0.25. Spread at the lower bound
 # (0.49), the lane logic reached into the upper region, and global routing
-# found twice the congested gcells at rows B and C.
+# found twice the congested gcells at rows B and C. Packed tighter (plus
+# 0.35, 0.72) on release 1.2's netlist, it gave the same cell area and
+# -0.018 ns against +0.004 ns on the core clock at placement.
 lassign [placement_areas] cell_area macro_area
 set density [expr {min(0.90, $cell_area / $row_area + 0.25)}]
 puts [format "cells %.0f um2 on %.0f um2 of rows, target density %.2f" $cell_area $row_area $density]
 
-# Placement is routability driven only. Timing-driven mode gained 0.01 ns
-# of worst slack here for half again the run time, and aborted on a test
-# netlist in the resizer's rebuffering (an assertion in required-time
-# search).
-global_placement -routability_driven -density $density -pad_left 1 -pad_right 1
+# Placement is routability and timing driven. Timing-driven mode was first
+# tried on a netlist that still had two one-cycle paths across the die,
+# where it gained 0.01 ns of worst slack. On release 1.1's netlist it took
+# the core clock's worst slack at placement from -0.620 ns to +0.364 ns
+# (ideal clocks) and 7,700 um2 of repair buffers off the placement. With
+# release 1.2's netlist and tie merging its congestion estimate shows no
+# congested gcell in the core (run record Release 1.2, where the area
+# went).
+global_placement -routability_driven -timing_driven -density $density -pad_left 1 -pad_right 1
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -142,8 +148,11 @@ repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 # repair_tie_fanout gives every tied pin a tie cell of its own, some 4,100
 # on the third pass, most of them holding the reset pins of registers that
 # have no reset. Neighbouring tie cells of one kind are merged, up to the
-# fanout limit within tie_reach of the first.
-set tie_reach 20.0
+# fanout limit within tie_reach of the first. At 20 um, release 1.1 kept
+# 1,241 tie cells for 4,140 tied pins (3.3 pins each); at 60 um a tie net
+# spans about two rows of registers and most cells reach the limit of 8.
+# A tie net carries no transitions, so its length costs only routing.
+set tie_reach 60.0
 
 proc merge_tie_cells {master_name} {
   set ties {}

@@ -91,7 +91,22 @@ global_route -start_incremental
 repair_timing -setup {*}$repair_limits
 repair_timing -hold -hold_margin 0.05
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+
+# The incremental route after repair may end with overflow where
+# legalization moved a new cell far from its net: a trial run of release
+# 1.2's flow stopped there (GRT-0116, one cell moved 230 um). It is allowed
+# to, and a full global route then gives the guides, held to the same bar
+# as the first.
+global_route -end_incremental -allow_congestion
+utl::teeFileBegin $report_dir/route_global_repair.rpt
+global_route -allow_congestion -congestion_iterations 100 -verbose \
+  -congestion_report_file $report_dir/route_congestion_repair.rpt
+utl::teeFileEnd
+set overflow [overflow_in $report_dir/route_global_repair.rpt]
+if {$overflow eq "" || $overflow > 0} {
+  write_db $build_dir/5_route_failed.odb
+  error "global route after repair left an overflow of $overflow (see $report_dir/route_congestion_repair.rpt)"
+}
 
 estimate_parasitics -global_routing
 lappend summary [slack_line "repaired"]

@@ -71,6 +71,15 @@ set lane_phase_registers {w:u_core.u_lane*.branch_q w:u_core.u_lane*.fraction_* 
 select -assert-count 12 {*}$lane_phase_registers
 setattr -set keep 1 {*}$lane_phase_registers
 
+# Both lanes register the same coefficient write (data and write enable)
+# for their own macro. Merged, one lane's registers drove the other lane's
+# macro across the die: 41 nets with 346 wire and hold buffers on release
+# 1.1 (run record Release 1.2, where the area went).
+set lane_coef_registers {w:u_core.u_lane*.coef_wdata_q w:u_core.u_lane*.coef_we_q %u
+  {%ci1:+[Q]} {t:$*dff*} %i}
+select -assert-count 4 {*}$lane_coef_registers
+setattr -set keep 1 {*}$lane_coef_registers
+
 synth -top $top -flatten -extra-map $carry_map -noabc -run coarse:check
 
 # Undriven and multiply driven nets, before setundef ties them off
