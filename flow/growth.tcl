@@ -47,6 +47,8 @@ if {[dict size $synth_master] == 0} {
 # ----------------------------------------------------------------------------
 
 proc cell_class {name master} {
+  # The receive clocks' delay cells are delay gates of the clock trees
+  if {[string match rx?_delay* $name]} { return clock }
   switch -glob -- $master {
     sg13g2_fill_* - sg13g2_decap_* { return filler }
     sg13g2_antennanp              { return antenna }
@@ -58,7 +60,8 @@ proc cell_class {name master} {
     clkbuf_* - clkload* - *_clkbuf - rx?_delay* - eco_clk_* { return clock }
     hold*                                                  { return hold }
     wire* - max_length* - fanout* - split* - rebuffer* - \
-    eco_slew_* - buffer* - input* - output*                 { return buffer }
+    eco_slew_* - buffer* - input* - output* - load* - \
+    place*                                                 { return buffer }
     clone*                                                 { return clone }
     scan_lockup_*                                          { return scan }
   }
