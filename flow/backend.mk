@@ -7,7 +7,7 @@ SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 KIT_KLAYOUT  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 PYTHON_EXE   ?= python3
 
-.PHONY: gds eco
+.PHONY: gds eco eco-pins
 
 # ----------------------------------------------------------------------------
 # Clock trees and timing repair
@@ -52,12 +52,23 @@ $(PNR_DIR)/5_eco.odb: $(PNR_DIR)/5_route.odb $(call stamp,eco)
 	$(call keep_previous,5_eco_shift) $(PNR_RUN) ECO_MODE=shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PNR_DIR)/logs/5_eco_shift.log
 
 # ----------------------------------------------------------------------------
+# Last ECO: a buffer beside each input pin that its wire leaves over a limit
+# ----------------------------------------------------------------------------
+
+STAMP_INPUTS_eco_pins := flow/common.tcl flow/parasitics.tcl flow/eco_pins.tcl constraints/func.sdc
+
+eco-pins: $(PNR_DIR)/5_eco_pins.odb
+
+$(PNR_DIR)/5_eco_pins.odb: $(PNR_DIR)/5_eco.odb $(call stamp,eco_pins)
+	$(call keep_previous,5_eco_pins) $(PNR_RUN) $(OPENROAD) flow/eco_pins.tcl 2>&1 | tee $(PNR_DIR)/logs/5_eco_pins.log
+
+# ----------------------------------------------------------------------------
 # Final database, DEF and netlist
 # ----------------------------------------------------------------------------
 
 STAMP_INPUTS_finish := flow/common.tcl flow/finish.tcl
 
-$(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_eco.odb $(call stamp,finish)
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_eco_pins.odb $(call stamp,finish)
 	$(call keep_previous,6_finish) $(PNR_RUN) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(PNR_DIR)/logs/6_finish.log
 
 $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.keepouts: $(PNR_DIR)/6_final.odb

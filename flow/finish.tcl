@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 set start_time [clock seconds]
 set ::clock_tree_built 1
-load_stage $build_dir/5_eco.odb
+load_stage $build_dir/5_eco_pins.odb
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 

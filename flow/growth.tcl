@@ -17,6 +17,7 @@ set stages {
   5_eco_func   "ECO round 1 (func)"
   5_eco_func2  "ECO round 2 (func)"
   5_eco        "ECO hold (shift)"
+  5_eco_pins   "ECO at input pins over a limit"
   6_final      "fill and final"
 }
 if {[info exists ::env(GROWTH_STAGES)]} {
@@ -60,7 +61,7 @@ proc cell_class {name master} {
     clkbuf_* - clkload* - *_clkbuf - rx?_delay* - eco_clk_* { return clock }
     hold*                                                  { return hold }
     wire* - max_length* - fanout* - split* - rebuffer* - \
-    eco_slew_* - buffer* - input* - output* - load* - \
+    eco_slew_* - eco_pin_* - buffer* - input* - output* - load* - \
     place*                                                 { return buffer }
     clone*                                                 { return clone }
     scan_lockup_*                                          { return scan }

@@ -20,14 +20,14 @@ STAMP_INPUTS_views := flow/views.tcl constraints/func.sdc constraints/shift.sdc 
 
 views: $(VIEW_FILES) $(VIEWS_DIR)/pad_list.csv
 
-$(PNR_DIR)/5_eco.spef $(PNR_DIR)/5_eco_slow.spef $(PNR_DIR)/5_eco_fast.spef: $(PNR_DIR)/5_eco.odb
+$(PNR_DIR)/5_eco_pins.spef $(PNR_DIR)/5_eco_pins_slow.spef $(PNR_DIR)/5_eco_pins_fast.spef: $(PNR_DIR)/5_eco_pins.odb
 
 # The GDS holds fill and the seal ring. Each corner's timing model is written
 # in a session of its own, from the scaled SPEF of that corner. Every view is
 # removed first, so that a failed step leaves the set incomplete and the rule
 # runs again.
-$(VIEW_FILES) &: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds $(PNR_DIR)/5_eco.spef \
-                 $(PNR_DIR)/5_eco_slow.spef $(PNR_DIR)/5_eco_fast.spef $(call stamp,views)
+$(VIEW_FILES) &: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds $(PNR_DIR)/5_eco_pins.spef \
+                 $(PNR_DIR)/5_eco_pins_slow.spef $(PNR_DIR)/5_eco_pins_fast.spef $(call stamp,views)
 	rm -f $(VIEW_FILES)
 	@for input in $^; do \
 	  test -s $$input || { echo "views: $$input is missing or empty"; exit 1; }; \
@@ -38,9 +38,9 @@ $(VIEW_FILES) &: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds $(PNR_DIR)/5_eco.
 	$(VIEWS_RUN) VIEW_STEP=timing VIEW_CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(PNR_DIR)/logs/views_slow.log
 	$(VIEWS_RUN) VIEW_STEP=timing VIEW_CORNER=typ $(OPENROAD) flow/views.tcl 2>&1 | tee $(PNR_DIR)/logs/views_typ.log
 	$(VIEWS_RUN) VIEW_STEP=timing VIEW_CORNER=fast $(OPENROAD) flow/views.tcl 2>&1 | tee $(PNR_DIR)/logs/views_fast.log
-	cp $(PNR_DIR)/5_eco_slow.spef $(VIEWS_DIR)/hearthstone_slow.spef
-	cp $(PNR_DIR)/5_eco.spef $(VIEWS_DIR)/hearthstone_typ.spef
-	cp $(PNR_DIR)/5_eco_fast.spef $(VIEWS_DIR)/hearthstone_fast.spef
+	cp $(PNR_DIR)/5_eco_pins_slow.spef $(VIEWS_DIR)/hearthstone_slow.spef
+	cp $(PNR_DIR)/5_eco_pins.spef $(VIEWS_DIR)/hearthstone_typ.spef
+	cp $(PNR_DIR)/5_eco_pins_fast.spef $(VIEWS_DIR)/hearthstone_fast.spef
 	cp constraints/func.sdc $(VIEWS_DIR)/hearthstone_func.sdc
 	cp constraints/shift.sdc $(VIEWS_DIR)/hearthstone_shift.sdc
 	@for file in $(VIEW_FILES); do \

@@ -111,7 +111,7 @@ if {$step eq "timing"} {
 
   # The typical corner takes the extraction as written; the flow scales the
   # capacitance by 1.12 for the slow corner and 0.88 for the fast one
-  set spef [expr {$corner eq "typ" ? "$build_dir/5_eco.spef" : "$build_dir/5_eco_$corner.spef"}]
+  set spef [expr {$corner eq "typ" ? "$build_dir/5_eco_pins.spef" : "$build_dir/5_eco_pins_$corner.spef"}]
   set sdc  $project_root/constraints/func.sdc
   foreach input [concat $libraries [list $spef $sdc]] {
     if {![file readable $input]} {
