@@ -11,8 +11,17 @@
 # 0.595 ns at the slow corner (0.447 against 0.38 ns at the fast one)
 # behind a sg13g2_buf_16. Such a pin gets a buffer of its own beside it,
 # outside the macro's keep-out, which then drives the last few tens of
-# microns. Pins are found at the slow and the fast corner on extraction;
-# the stage fails if any is left after its own extraction, or if setup or
+# microns. Pins are found at the slow and the fast corner on extraction.
+#
+# Register clock pins over the ECO rounds' clock slew bar (0.16 ns at the
+# slow corner, eco.tcl) are repaired here too. The ECO rounds give all such
+# pins of one net a single buffer at their centre; the release 1.2 run's
+# second round so hung the transmit divider synchronizer, 1 mm south of
+# the transmit registers, on a buffer among them, and sign-off read
+# 241 ps at the typical corner at its clock pin (16 pins over 150 ps).
+# Here the pins of a net are grouped by distance, each group with a buffer
+# of its own at its centre, and hold is repaired after. The stage fails if
+# any pin is left over a limit after its own extraction, or if setup or
 # hold in the functional mode is negative there.
 
 source [file join [file dirname [info script]] common.tcl]
@@ -92,10 +101,24 @@ proc net_state {} {
   return $state
 }
 
-set violators [over_limit before]
-puts "eco_pins: [llength $violators] pins over a limit: $violators"
+# Register clock pins over the clock slew bar, by net
+set clock_slew_limit 0.16
+proc slow_clock_pins {} {
+  set far {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $::clock_slew_limit} {
+      dict lappend far [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  return $far
+}
 
-if {[llength $violators] == 0} {
+set violators [over_limit before]
+set slow_clocks [slow_clock_pins]
+puts "eco_pins: [llength $violators] pins over a limit: $violators"
+puts "eco_pins: clock pins over $clock_slew_limit ns on [dict size $slow_clocks] nets"
+
+if {[llength $violators] == 0 && [dict size $slow_clocks] == 0} {
   write_db $build_dir/$output.odb
   foreach suffix {"" _slow _fast} {
     file copy -force $build_dir/$input$suffix.spef $build_dir/$output$suffix.spef
@@ -143,6 +166,60 @@ foreach name $violators {
     -buffer_name eco_pin_$count -net_name eco_pin_net_$count
   puts "eco_pins: buffer eco_pin_$count for $name"
   incr count
+}
+
+# Clock pins: within a net, a pin joins the first group whose first pin
+# lies within clock_reach of it, up to the fanout limit, and each group
+# gets a buffer at its centre
+set clock_reach 100.0
+set clock_buffer sg13g2_buf_8
+set clock_count 0
+dict for {net_name pins} $slow_clocks {
+  set groups {}
+  foreach pin $pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set placed 0
+    for {set g 0} {$g < [llength $groups]} {incr g} {
+      lassign [lindex $groups $g] gx gy members
+      if {abs($x - $gx) + abs($y - $gy) <= $clock_reach && [llength $members] < $max_fanout} {
+        lset groups $g [list $gx $gy [concat $members [list [list $pin $x $y]]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y [list [list $pin $x $y]]]
+    }
+  }
+  foreach group $groups {
+    set members [lindex $group 2]
+    set sx 0.0
+    set sy 0.0
+    set group_pins {}
+    set names {}
+    foreach member $members {
+      lassign $member pin x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      lappend group_pins $pin
+      lappend names [get_full_name $pin]
+    }
+    set n [llength $members]
+    insert_buffer -load_pins $group_pins -buffer_cell $clock_buffer \
+      -location [list [expr {$sx / $n}] [expr {$sy / $n}]] \
+      -buffer_name eco_pin_clk_$clock_count -net_name eco_pin_clk_net_$clock_count
+    puts "eco_pins: clock buffer eco_pin_clk_$clock_count on $net_name for $names"
+    incr clock_count
+  }
+}
+
+# The clock buffers delay their registers' clocks
+if {$clock_count} {
+  estimate_parasitics -placement
+  read_corners $input
+  repair_timing -hold -hold_margin 0.05
 }
 
 # Only new cells move in legalization
@@ -237,12 +314,18 @@ write_db $build_dir/$output.odb
 extract_corners $output
 lappend summary [slack_line "pins after"]
 set left [over_limit after]
+dict for {net_name pins} [slow_clock_pins] {
+  foreach pin $pins {
+    lappend left [get_full_name $pin]
+  }
+}
 
 set report [open $report_dir/eco_pins.rpt w]
 foreach line $summary {
   puts $report $line
 }
 puts $report [format "%-24s %d" "pin buffers" $count]
+puts $report [format "%-24s %d" "clock pin buffers" $clock_count]
 puts $report [format "%-24s %d" "nets routed again" $rerouted]
 puts $report [format "%-24s %d" "router violations" $violations]
 puts $report [format "%-24s %d" "antenna nets" $antenna_nets]

@@ -58,7 +58,8 @@ proc cell_class {name master} {
     sg13g2_IOPad* - sg13g2_Corner* - sg13g2_Filler* - bondpad_* { return pad }
   }
   switch -glob -- $name {
-    clkbuf_* - clkload* - *_clkbuf - rx?_delay* - eco_clk_* { return clock }
+    clkbuf_* - clkload* - *_clkbuf - rx?_delay* - eco_clk_* - \
+    eco_pin_clk_*                                          { return clock }
     hold*                                                  { return hold }
     wire* - max_length* - fanout* - split* - rebuffer* - \
     eco_slew_* - eco_pin_* - buffer* - input* - output* - load* - \
