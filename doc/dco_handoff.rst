@@ -391,7 +391,9 @@ analog pad's core-side pin to the DCO, drawing the whole 8 mA at each DCO
 supply pin contact in turn, and holds the worst against 2% of 1.2 V
 (24 mV). Table 7 gives its result on the second full pass, with sign-off's
 own analysis of that pass beside it, which places the DCO's current at the
-centre of the block.
+centre of the block. The analog supply ring and its feeds have not changed
+since: the release 1.2 run, a new layout of the standard cells, gave the
+same figures in both analyses.
 
 .. list-table:: Table 7. Analog supply drop at 8 mA, second full pass
    :header-rows: 1
