@@ -17,19 +17,17 @@ coefficients. The core runs at 115 MHz.
 What is seen at the ports and registers is specified in the
 Hearthstone-ASRC Interface, and the design in the Hearthstone-ASRC
 Specification. Both are cited below by their short titles, the Interface
-and the Specification. Measured figures come from the fourth full pass
-(run record Fourth Full Pass), on a die of 2,542 x 2,542 um, unless
-another run is named.
+and the Specification. Measured figures come from the release 1.2 run
+(run record Release 1.2), on a die of 2,542 x 2,542 um, unless another
+run is named.
 
-Release 1.0 (commit 1223077) rests on the release 1.0 run (run record
-Release 1.0), which built the same layout from an empty build folder and
-ended SIGNOFF PASS, also with the release bars, with the fourth pass's
-figures. The whole sign-off run of the fourth full pass ends SIGNOFF PASS. Setup is
-met at the slow corner by +0.0186 ns, and at the typical and fast corners
-by +1.01 ns and +0.73 ns. Hold is met in both modes at every corner, by
-+0.049 ns at worst. The project's own layout check still holds the final
-layout's utilization (57.0%) against the plan's 52% +/- 3, a listed miss
-that does not affect the chip's function.
+Release 1.2 is a new layout of the same RTL, with the standard cells
+brought from 909,013 to 837,429 um2, so that the project's own layout
+check passes (54.9% of the core against the plan's 52% +/- 3). Setup is
+met at the slow corner by +0.0684 ns, and at the typical and fast corners
+by +1.04 ns and +0.74 ns. Hold is met in both modes at every corner, by
++0.0097 ns at worst (``func``, slow corner, on MCLK registers of the
+transmit clock unit), against +0.049 ns in release 1.1.
 
 
 2 Package and Pads
@@ -117,7 +115,7 @@ check (``make ir-em-check``) on the same run's results, which draws the
 DCO's 8 mA at each of its supply pin contacts in turn and reports the
 worst.
 
-.. list-table:: Table 2. Supplies, fourth full pass
+.. list-table:: Table 2. Supplies, release 1.2 run
    :header-rows: 1
    :widths: 14 14 10 20 26 16
 
@@ -131,7 +129,7 @@ worst.
      - four each, one per side
      - 1.2 V
      - not reported by rail
-     - 5.04 mV (0.42%) on ``VDD``, 4.89 mV (0.41%) on ``VSS``
+     - 3.26 mV (0.27%) on ``VDD``, 3.71 mV (0.31%) on ``VSS``
      - 36 mV (3%) per rail
    * - ``IOVDD``, ``IOVSS``
      - four each, one per side
@@ -146,10 +144,10 @@ worst.
      - 7.48 mV on ``AVDD``, 8.26 mV on ``AVSS``
      - 24 mV (2%) per rail
 
-The chip draws 92.72 mW at the workload, of which 36.8 mW is in the pad
-cells, 19.4 mW in the clock trees and 10.0 mW in the macros, the DCO's
-stated 9.6 mW among them (fourth full pass and release 1.0 run,
-sign-off). The
+The chip draws 84.81 mW at the workload, of which 36.6 mW is in the pad
+cells, 11.9 mW in the clock trees and 10.0 mW in the macros, the DCO's
+stated 9.6 mW among them (release 1.2 run, sign-off; release 1.1 drew
+92.72 mW with 19.4 mW in the clock trees). The
 sign-off analysis of the core rails leaves out the pad cells' own current
 and does not analyse ``IOVDD`` and ``IOVSS``, so the I/O supply current
 and drop are not measured. The activity comes from a simulation without
@@ -162,17 +160,18 @@ Core rail drops are counted from the core-side pins of the supply pads
 (Specification, section 7.2). The 8 mA of AVDD is the analog team's figure
 (Specification, section 4.2). Sign-off's own analysis, which places the
 DCO's current at the centre of the block, gives 4.74 mV on ``AVDD`` and
-5.49 mV on ``AVSS`` (fourth full pass, sign-off). The AVDD ring and its
-feeds are the same in every pass, and the project's check gave the same
-7.48 mV and 8.26 mV on the second and fourth passes. Neither analysis covers
+5.49 mV on ``AVSS`` (release 1.2 run, sign-off, as on the fourth pass).
+The AVDD ring and its feeds are the same in every pass, and the project's
+check gave the same 7.48 mV and 8.26 mV on the second and fourth passes
+and the release 1.2 run. Neither analysis covers
 the analog pads' own metal, about 3.1 ohm from bond pad to core-side pin,
 which adds about 25 mV on each of ``AVDD`` and ``AVSS`` at 8 mA
 (Hearthstone-ASRC Design Review, Table 1, row R9), nor the bond wires,
 leads and board.
 
 ``AVDD`` and ``AVSS`` reach only the DCO, through a ring of their own.
-LVS of the fourth full pass reports "0 shorts", "0 port faults" and
-"compared 185646 instances, 55767 nets and 51 ports"; the 51 ports are by
+LVS of the release 1.2 run reports "0 shorts", "0 port faults" and
+"compared 181971 instances, 50864 nets and 51 ports"; the 51 ports are by
 count the 45 signal bits and the six supply nets, so ``AVDD`` and
 ``AVSS`` are nets of their own and not joined to ``VDD`` or ``VSS``. The
 DCO is a black box in LVS, so its inside is not checked. No order or ramp rate of the supplies is specified, and none has
@@ -259,11 +258,12 @@ Release 1.0).
 ----------------
 
 Table 4 gives the budgets at the pads (Interface, section 3) and the worst
-setup slack that the release 1.0 run's whole sign-off found for
+setup slack that the release 1.2 run's whole sign-off found for
 each group of ports over the slow, typical and fast corners, with a 10 pF
-load and 1.0 ns input transitions. Hold is met on every port.
+load and 1.0 ns input transitions (timing tables of that run, worst per
+group). Hold is met on every port.
 
-.. list-table:: Table 4. Board timing, release 1.0 run
+.. list-table:: Table 4. Board timing, release 1.2 run
    :header-rows: 1
    :widths: 24 46 16 14
 
@@ -274,24 +274,24 @@ load and 1.0 ns input transitions. Hold is met on every port.
    * - ``rx_data[n]``, ``rx_fsync[n]``
      - change 0 to 18 ns after the falling edge of ``rx_bclk[n]``, sampled
        on the next rising edge
-     - +0.73 ns
+     - +0.74 ns
      - fast
    * - ``tx_data[n]``, ``tx_fsync[n]``
      - launched on the falling edge of ``tx_bclk[n]``, valid 16 ns before
        its next rising edge at the pad
-     - +1.66 ns
+     - +1.68 ns
      - slow
    * - ``ring_din``
      - 50 ns after the rising edge of ``ring_clk``
-     - +44.53 ns
+     - +44.48 ns
      - slow
    * - ``ring_dout``
      - output delay 50 ns to the rising edge of ``ring_clk``
-     - +40.64 ns
+     - +40.55 ns
      - slow
    * - ``scan_out[i]``, shift mode
      - output delay 16 ns of the 40 ns shift period
-     - +13.70 ns
+     - +14.58 ns
      - slow
 
 ``rst_n`` and ``wclk_in`` are asynchronous and synchronized in the core.
@@ -494,12 +494,12 @@ leaves the next reset, so the DCO is back at its centre after test.
 ---------------
 
 Four chains run from ``scan_in[i]`` to ``scan_out[i]``, ordered by
-placement, and hold 6,875 of the chip's 6,876 flip-flops (the DCO strobe
+placement, and hold 6,908 of the chip's 6,909 flip-flops (the DCO strobe
 register is kept out). Table 8 gives their lengths from the scan chain
-report of the fourth full pass, and the number of shift cycles from the
+report of the release 1.2 run, and the number of shift cycles from the
 scan shift simulation of its final netlist.
 
-.. list-table:: Table 8. Scan chains, fourth full pass
+.. list-table:: Table 8. Scan chains, release 1.2 run
    :header-rows: 1
    :widths: 10 14 18 16 22 20
 
@@ -510,38 +510,38 @@ scan shift simulation of its final netlist.
      - Functional clock domains
      - Shift cycles
    * - 0
-     - 1,719
+     - 1,727
      - 0
      - 0
      - 1
-     - 1,719
+     - 1,727
    * - 1
-     - 1,719
+     - 1,727
      - 0
      - 0
      - 1
-     - 1,719
+     - 1,727
    * - 2
-     - 1,719
+     - 1,727
      - 0
      - 0
      - 1
-     - 1,719
+     - 1,727
    * - 3
-     - 1,718
+     - 1,727
      - 115
      - 7
      - 8
-     - 1,717
+     - 1,726
 
 Chain 3 passes the registers of the transmit ports and their clocking,
 which run on the falling edge. A bit crosses that group half a cycle
 early, so the chain needs one shift cycle fewer than it has flops, and a
-full load of all four chains takes 1,719 cycles. The scan shift
-simulation of the fourth full pass compared 1,847 bits through each chain
-with no mismatch. Shift mode meets timing at every corner in that pass's
-sign-off, with +12.84 ns of setup slack at the slow corner and +0.053 ns
-of hold slack at the fast corner.
+full load of all four chains takes 1,727 cycles. The scan shift
+simulation of the release 1.2 run compared 1,855 bits through each chain
+with no mismatch. Shift mode meets timing at every corner in that run's
+sign-off, with +12.92 ns of setup slack at the slow corner and +0.0136 ns
+of hold slack at the slow corner (+0.0354 ns at the fast one).
 
 7.3 Outside scope
 -----------------

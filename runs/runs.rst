@@ -170,3 +170,33 @@ standard-cell area without filler.
      - 0 (DRC and LVS pass)
      - 909,013 (sign-off count)
      - Release 1.1, Mutant Survivors
+   * - release 1.2 trials: ABC mapping scripts, clock trees, timing-driven and denser placement, wire limits, power recovery
+     - (scratch copies of the flow, on release 1.1's databases and on the new placement)
+     - synthesis, placement, clock tree, and the route stage's global route and repair
+     - ``clk_core`` on global routes after repair −0.52 to −0.30 over five wire limits
+     - −5.7 to −1.4
+     - not judged
+     - 0 (one trial stopped at GRT-0116 before the route fix)
+     - n/a
+     - 829,344 to 863,542 (after the route stage's repair)
+     - Release 1.2
+   * - first release 1.2 run (clean clone of e11495e, build folder begun empty), ``make signoff``
+     - e11495e
+     - synthesis to GDS; sign-off stopped after electrical (one SRAM pin's slew) and clocks (16 pins over 150 ps) failed
+     - +0.0684 (flow, slow corner, after the ECO); −2.298 routed
+     - 0
+     - +0.055 (flow)
+     - 0
+     - not run
+     - 837,210
+     - Release 1.2
+   * - release 1.2 run (clean clone of 7436ec7 with the first run's build folder), ``make signoff``
+     - 7436ec7
+     - last ECO, GDS, whole sign-off: SIGNOFF PASS, 29 checks; every own check passes, utilization 54.9%
+     - +0.0684 (sign-off, slow corner)
+     - 0
+     - +0.0097 (``func``, slow corner; ``shift`` +0.0136)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 837,429 (54.9% of the core)
+     - Release 1.2

@@ -12,61 +12,63 @@ and is implemented flat as one level.
 ![Routed chip](runs/layout.png)
 
 The table gives the specification's targets against the measured
-figures of release 1.1, described in the run records Release 1.1 and
-Release 1.0. The release 1.0 run built the chip by `make` from synthesis
-to GDS in a clean clone of commit 2b02632 whose build folder began empty.
-No input of any layout stage has changed since, and the release 1.1 runs
-took a clean clone of commit d112bfb with a copy of that build folder, in
-which `make signoff` redid no layout stage: the whole sign-off, the own
-checks and `make views` ran there, and beside them `signoff run
-signoff/hearthstone.toml --release`. Both end SIGNOFF PASS with 29 checks,
-record among them; lock (no locked copy beside a clone), frozen, rebuilt,
-levels and faults have nothing to judge. The project's own checks pass
-except the layout check's utilization, a listed miss (see Status).
+figures of release 1.2, described in the run record Release 1.2. Its
+first run built the chip by `make signoff` from synthesis to GDS in a
+clean clone of commit e11495e, beside the locked copy, whose build
+folder began empty; sign-off failed there on one SRAM pin's slew and on
+16 clock pins' slew. The last ECO stage (`flow/eco_pins.tcl`) was added
+for both, and the release run took a clean clone of commit 7436ec7 with a
+copy of that build folder: `make signoff THREADS=11` redid only that
+stage, the final database, the GDS and everything after, since the inputs
+of every earlier stage are unchanged. The whole sign-off ran there and
+ended SIGNOFF PASS with 29 checks, lock among them; the own checks and
+`make views` ran beside it on the same final database and all passed. A
+run of commit 7436ec7 from an empty build folder has not been made.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV | 8.70 ns, slack >= 0 | +0.0186 ns (`u_core.u_sched.round_q[3]` to `u_core.u_lane0.req_q`); typical +1.01 ns, fast +0.73 ns | release 1.1, sign-off |
-| Hold, both modes, all corners | slack >= 0 | +0.049 ns worst (fast corner); `shift` met | release 1.1, sign-off |
-| Transmit and receive budgets | 16 ns and 18 ns | met at every corner | release 1.1, sign-off |
-| Clock slew, typical corner | 150 ps | 64.4 ps worst, on 6,883 clock pins | release 1.1, sign-off |
-| Pin loads and slews | Liberty's limits | met, the DCO's `mclk` pin (100 fF) among them | release 1.1, sign-off |
-| Conversion capacity | >= 3,072 ksps | 3,194 ksps | bench `test=workload`, release 1.1 sign-off |
-| Period count to tuning word | within 6 core cycles | 5 core cycles from the capture of the count to the launch of the word (pin to pin: a count that the DCO registers on edge k reaches the strobe that it reads on edge k + 7) | `make loop-latency` (`test=pll_lock`, `test=pll_switch`) in the release 1.1 run's own checks |
-| Standard cells | about 31,000 | 42,755 synthesized (two lanes); 55,323 on the final layout, no filler | release 1.1, sign-off size check and growth report of the fourth pass |
-| Utilization, cells and macros over the core | 52% | 52.1% at floorplan, 54.0% placed, 57.0% on the final layout | release 1.1, layout check |
-| Die | square | 2,542 x 2,542 um (the locked outline), core 1,821.6 x 1,822.0 um | release 1.1, sign-off goals |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, ports on the bond pads' Metal5 | release 1.1, layout check |
-| Power at the workload | | 92.72 mW at the typical corner (pads 36.8 mW, clock 19.4 mW, macros 10.0 mW, the DCO's stated 9.6 mW among them) | release 1.1, sign-off |
-| Static IR drop per core rail | 3% | 0.42% on VDD and 0.41% on VSS (5.04 and 4.89 mV) | release 1.1, sign-off |
-| AVDD drop at 8 mA from the pad's core-side pin | 2% (24 mV) | 7.48 mV on AVDD and 8.26 mV on AVSS (sign-off's own analysis: 4.74 and 5.49 mV) | `make ir-em-check` on the release 1.1 run's sign-off currents |
-| Current density, every grid segment | within the LEF's DC limits | worst segment at 57.1% of its limit (Metal3 of AVSS); core rails 52.4% (a Metal1 pin of VDD) | `make ir-em-check`, release 1.1 |
-| AVDD isolated | AVDD and AVSS apart from VDD and VSS | LVS: "0 shorts", "0 port faults", "compared 185646 instances, 55767 nets and 51 ports" (by count the 45 signal bits and the six supply nets, AVDD and AVSS among them); IR: "drop/AVDD ... 4.74 mV at u_dco", "drop/AVSS ... 5.49 mV at u_dco", each net fed from its own pad; the DCO is a black box | release 1.1, sign-off |
-| Mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30) and 80% (16 of 20); the six survivors and their reasons in the run record Mutant Survivors | release 1.1, sign-off |
-| RTL coverage | 90% lines and branches | 99.0% lines (1,436 of 1,451), 97.8% branches (585 of 598) | release 1.1, sign-off |
-| DRC, LVS, antennas, density | clean | all pass, 0 markers counted; LVS 27 of 27 items; routing 0 violations, 0 opens, 0 shorts | release 1.1, sign-off |
-| Equivalence to the synthesized netlist and to the RTL | proved | both pass | release 1.1, sign-off |
+| Core clock, slow corner with 5% OCV | 8.70 ns, slack >= 0 | +0.0684 ns (`u_core.u_est.timeout_q[15]` to `u_core.u_est.period_q[85]`); typical +1.04 ns, fast +0.74 ns | release 1.2, sign-off |
+| Hold, both modes, all corners | slack >= 0 | +0.0097 ns worst (`func`, slow corner, `u_core.u_txclk.position_seen_q[5]` to `u_core.u_txclk.issue_slot_q[1]`); `shift` +0.0136 ns | release 1.2, sign-off |
+| Transmit and receive budgets | 16 ns and 18 ns | met at every corner | release 1.2, sign-off |
+| Clock slew, typical corner | 150 ps | 102.4 ps worst, on 6,916 clock pins | release 1.2, sign-off |
+| Pin loads and slews | Liberty's limits | met, the DCO's `mclk` pin (100 fF) and the SRAM data inputs among them | release 1.2, sign-off |
+| Conversion capacity | >= 3,072 ksps | 3,194 ksps | bench `test=workload`, release 1.2 sign-off |
+| Period count to tuning word | within 6 core cycles | 5 core cycles from the capture of the count to the launch of the word (pin to pin: a count that the DCO registers on edge k reaches the strobe that it reads on edge k + 7) | `make loop-latency` (`test=pll_lock`, `test=pll_switch`) on release 1.2 |
+| Standard cells | about 31,000 | 42,370 synthesized (two lanes); 50,620 on the final layout, no filler | release 1.2, sign-off size check and growth report |
+| Utilization, cells and macros over the core | 52% +/- 3 | 52.2% at floorplan, 53.6% placed, 54.9% on the final layout (837,429 um2 of standard cells) | release 1.2, layout check |
+| Die | square | 2,542 x 2,542 um (the locked outline), core 1,821.6 x 1,822.0 um | release 1.2, sign-off goals |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, ports on the bond pads' Metal5 | release 1.2, layout check |
+| Power at the workload | | 84.81 mW at the typical corner (pads 36.6 mW, clock 11.9 mW, macros 10.0 mW, the DCO's stated 9.6 mW among them) | release 1.2, sign-off |
+| Static IR drop per core rail | 3% | 0.27% on VDD and 0.31% on VSS (3.26 and 3.71 mV) | release 1.2, sign-off |
+| AVDD drop at 8 mA from the pad's core-side pin | 2% (24 mV) | 7.48 mV on AVDD and 8.26 mV on AVSS (sign-off's own analysis: 4.74 and 5.49 mV) | `make ir-em-check` on the release 1.2 run's sign-off currents |
+| Current density, every grid segment | within the LEF's DC limits | worst segment at 57.1% of its limit (Metal3 of AVSS); core rails 22.9% (a Metal1 pin of VSS) | `make ir-em-check`, release 1.2 |
+| AVDD isolated | AVDD and AVSS apart from VDD and VSS | LVS: "0 shorts", "0 port faults", "compared 181971 instances, 50864 nets and 51 ports" (by count the 45 signal bits and the six supply nets, AVDD and AVSS among them); IR: AVDD 4.74 mV and AVSS 5.49 mV at u_dco, each net fed from its own pad; the DCO is a black box | release 1.2, sign-off |
+| Mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30) and 80% (16 of 20); the six survivors and their reasons in the run record Mutant Survivors | release 1.2, sign-off |
+| RTL coverage | 90% lines and branches | 99.0% lines, 97.8% branches | release 1.2, sign-off |
+| DRC, LVS, antennas, density | clean | all pass, 0 markers (863 KLayout rules and density); LVS 27 of 27 items; routing 0 violations, 0 opens, 0 shorts | release 1.2, sign-off |
+| Equivalence to the synthesized netlist and to the RTL | proved | both pass | release 1.2, sign-off |
 
 ## Status
 
 Closed: the specification (doc/), the reference model, the RTL (see
 below), the self-checking bench (eleven runs), constraints for `func` and
 `shift`, and the flow from synthesis through scan stitching, clock trees,
-routing, an ECO stage on extracted parasitics in both modes, filler, fill,
-seal ring, GDS and the hand-off views. The flow times the slow corner with
-1.12 times the extracted capacitance and the fast one with 0.88 times, as
-sign-off's parasitics do; its slack after the ECO (+0.019 ns) equals
-sign-off's (+0.0186 ns) on the fourth pass and on the release runs.
-`make signoff` runs the whole sign-off, the project's own checks and
-`make views`.
+routing, an ECO stage on extracted parasitics in both modes, a last ECO at
+input pins over a slew or capacitance limit, filler, fill, seal ring, GDS
+and the hand-off views. The flow times the slow corner with 1.12 times
+the extracted capacitance and the fast one with 0.88 times, as sign-off's
+parasitics do; its setup slack after the last ECO (+0.068 ns) equals
+sign-off's (+0.0684 ns) on the release 1.2 run. `make signoff` runs the
+whole sign-off, the project's own checks and `make views`.
 
 The project's own layout check holds the final layout's utilization to
-the plan's 52% +/- 3 and fails on it (57.0%). The plan sizes the core at
-RTL freeze, where the floorplan gives 52.1%, and placement and repair
-buffers (9,396 cells), the clock trees (1,326 cells) and hold cells (440)
-add the rest. Tie cells shared between neighbours, half-size clock leaf
-buffers and the end of hold repair on deselected D pins in `shift` took it
-from 58.3% to 57.0%. It stays a listed miss in `signoff/pending`.
+the plan's 52% +/- 3. Release 1.1 failed it at 57.0%; release 1.2 passes
+at 54.9% on the same RTL, bench and locked outline. The area came from
+the clock trees (buf_8 above buf_4 leaves, 300 um apart: 41,880 to
+21,664 um2), from buffering long wires for timing rather than at every
+250 um, from timing-driven placement, from keeping each lane's
+coefficient write registers beside its own macro, and from wider tie
+merging (run record Release 1.2). `signoff/pending` is empty.
 
 The RTL was frozen at commit 0dadeb6 and changed once since, at commit
 6020ea5, for timing closure: the register file's read data takes two
@@ -78,7 +80,7 @@ estimator keeps local copies of two settings (`u_core.u_regs.timeout_q` to
 `u_core.u_est.period_q` −0.50 ns on the third pass's routed database).
 Review rows A2 and A3 of the design review cover the change. The bench
 passes on it, with coverage at 99.0% of lines and 97.8% of branches and
-the mutant score at 93.3% and 80% in the release 1.1 run.
+the mutant score at 93.3% and 80% in the release 1.2 run.
 
 The chip is one level, so flat timing across a hierarchy does not apply.
 
@@ -94,33 +96,34 @@ nothing: both pads carry only the DCO's supply.
 |---|---|---|---|
 | 1.0 | 1223077 | release 1.0 run (run record Release 1.0): layout built from an empty build folder in a clean clone, `make signoff` and `signoff run --release` on it | SIGNOFF PASS, and PASS with `--release` |
 | 1.1 | d112bfb | release 1.1 runs (run record Release 1.1): the release 1.0 layout, whose inputs are unchanged, `make signoff` and `signoff run --release` in a clean clone | SIGNOFF PASS, and PASS with `--release` |
+| 1.2 | 7436ec7 | release 1.2 run (run record Release 1.2): a new layout; `make signoff` in a clean clone with the build folder of a run of commit e11495e from an empty folder, redoing the last ECO stage and all after it | SIGNOFF PASS; every own check passes |
 
-Release 1.1 keeps the layout of release 1.0. It adds the typical corner
+Release 1.2 is a new implementation run of the frozen RTL on the same
+bench and locked outline. It brings the final layout to 54.9% of the core
+(837,429 um2 of standard cells against release 1.1's 909,013), so that
+the project's layout check passes and `signoff/pending` is empty, with
+setup at +0.0684 ns (release 1.1: +0.0186 ns). It leaves open:
+
+- the release run reused the build folder of a run of commit e11495e
+  that began empty; a run of commit 7436ec7 from an empty build folder
+  has not been made (run record Release 1.2, section 3);
+- hold slack is +0.0097 ns at worst (`func`, slow corner) and +0.0136 ns
+  in `shift`, against +0.049 ns in release 1.1: met with little margin;
+- the bench's eleven runs: 43.2 s of RTL simulation in the release 1.2 run's sign-off, on a loaded machine (38.8 to 39.2 s in release 1.1; 23.9 s idle), against the sign-off
+  command's advice of 40 s and the 30 s aimed at (run record Bench Run
+  Time);
+- six mutants survive, as in release 1.1: four that no check at the pins
+  can see within the specification, and the two receive reset
+  synchronizers (16 and 93), for which no sound check was built (run
+  record Mutant Survivors);
+- the DCO's timing, power and views rest on the analog team's estimates
+  (DCO Hand-off, doc/).
+
+Release 1.1 kept the layout of release 1.0. It added the typical corner
 to the hand-off views, a bench that allows one integrator step in its
 MCLK readings, a DCO model that powers up at a random tuning word, and
 two bench checks that catch two more mutants (run record Mutant
-Survivors). It closes every target of the specification that the sign-off
-command judges, and the loop latency (5 of at most 6 core cycles) by the
-project's own `make loop-latency`. It leaves open, as listed misses:
-
-- the layout check's utilization, 57.0% of the core on the final layout
-  against the plan's 52% +/- 3 (`signoff/pending`), limited by placement
-  and repair buffers (9,396 cells), the clock trees (1,326 cells) and hold
-  cells (440);
-- the bench's eleven runs took 38.8 s together in the release 1.1
-  `--release` run and 39.2 s in a CI dry run of commit d112bfb, both on a
-  loaded machine, against
-  the sign-off command's advice of 40 s (a note there, not a failure) and
-  the 30 s aimed at; 23.9 s on an idle machine. Six runs load the whole
-  coefficient table at the ring's specified rate (2.92 ms each, 17.5 of
-  the 40.5 ms simulated), and the rest follows the specification's fade
-  and tag spans, so no run was shortened (run record Bench Run Time);
-- six mutants survive: four that no check at the pins can see within the
-  specification, and the two receive reset synchronizers (16 and 93), for
-  which no sound check was built (run record Mutant Survivors);
-- setup slack at the slow corner is +0.0186 ns, met with little margin;
-- the DCO's timing, power and views rest on the analog team's estimates
-  (DCO Hand-off, doc/).
+Survivors). It left the layout check's utilization open at 57.0%.
 
 Release 1.0 held a bench in which `test=pll_lock` failed with `+seed=7`,
 `+seed=8` and `+seed=9` (sign-off's runs use seed 1): after the step of
@@ -203,7 +206,8 @@ extraction as written, the others carry the flow's capacitance scaling of
 the pad list (`pad_list.csv`, also written to doc/pad_list.rst).
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`,
-`make cts`, `make route`, `make eco`, `make gds`, `make check-floorplan`,
+`make cts`, `make route`, `make eco`, `make eco-pins` (the last ECO, at input pins
+over a slew or capacitance limit), `make gds`, `make check-floorplan`,
 `make check-layout`, `make scan-shift`, `make xprop`, `make ir-em-check`,
 `make loop-latency` (the bench built with a probe bound into the DCO model,
 on `test=pll_lock` and `test=pll_switch`; sign-off's bench may not reach
