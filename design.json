@@ -4,6 +4,7 @@
     "rtl/sync_2ff.sv",
     "rtl/clock_mux.sv",
     "rtl/clock_gate.sv",
+    "rtl/clock_or.sv",
     "rtl/reset_sync.sv",
     "rtl/sram_1p_512x32.sv",
     "rtl/sram_2p_256x32.sv",

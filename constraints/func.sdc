@@ -35,12 +35,19 @@ set_clock_uncertainty -hold  0.050 [get_clocks clk_core]
 # MCLK is the DCO's own oscillator, so it starts on the macro's output pin.
 create_clock -name mclk -period 40.0 [get_pins u_dco/mclk]
 
-# Transmit timing is signed off at divide by 1, the fastest setting. The bit
-# clock mux is held on MCLK, its divided input is cut as for the test muxes,
-# and the divided clock's gate is held closed.
-set_case_analysis 0 [get_pins u_core.u_txclk.u_bclk_mux.u_cell/S]
-set_case_analysis 0 [get_pins u_core.u_txclk.u_divided_gate.u_cell/GATE]
-set_disable_timing -from A1 -to X [get_cells u_core.u_txclk.u_bclk_mux.u_cell]
+# Transmit timing is signed off at divide by 1, the fastest setting, so the
+# divided clock is cut where it joins the bit clock's OR. Both gates of the
+# clock switch are timed. MCLK's gate is checked against MCLK, and the
+# divided gate against a divided clock on its clock pin at divide by 2, the
+# shortest divided period. The tree builder stops on a clock that starts at
+# a register's load, so the flow reads this clock only once the trees exist.
+set_disable_timing -from B -to X [get_cells u_core.u_txclk.u_bclk_or.u_cell]
+if {![info exists ::building_clock_tree]} {
+  create_generated_clock -name tx_divided -source [get_pins u_dco/mclk] -divide_by 2 \
+    [get_pins u_core.u_txclk.u_divided_gate.u_cell/CLK]
+  set_clock_uncertainty -setup 1.2   [get_clocks tx_divided]
+  set_clock_uncertainty -hold  0.050 [get_clocks tx_divided]
+}
 
 create_generated_clock -name mclk_out -source [get_pins u_dco/mclk] -divide_by 1 [get_ports mclk_out]
 create_generated_clock -name tx_bclk0 -source [get_pins u_dco/mclk] -divide_by 1 [get_ports {tx_bclk[0]}]

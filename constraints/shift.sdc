@@ -15,13 +15,9 @@ set_case_analysis 1 [get_ports scan_en]
 
 # The timer keeps a mux's deselected data arc live under case analysis, so the
 # functional clock inputs of the test clock muxes are cut by hand, and so is
-# the divided bit clock, which test mode deselects.
+# the divided bit clock at the bit clock's OR, since test mode gates it off.
 set_disable_timing -from A0 -to X [get_cells {u_core.u_mclk_mux.u_cell u_core.u_ringclk_mux.u_cell u_core.u_rxclk_mux*.u_cell}]
-set_disable_timing -from A1 -to X [get_cells u_core.u_txclk.u_bclk_mux.u_cell]
-
-# The divided bit clock has no clock at its gate, so the gate's enable is held
-# as in functional mode instead of being left as an untimed endpoint.
-set_case_analysis 0 [get_pins u_core.u_txclk.u_divided_gate.u_cell/GATE]
+set_disable_timing -from B -to X [get_cells u_core.u_txclk.u_bclk_or.u_cell]
 
 # The tester holds the pad reset released for the whole shift sequence. In
 # test mode it would otherwise reach every register's reset pin directly.

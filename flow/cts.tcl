@@ -13,7 +13,10 @@ set step [expr {[info exists ::env(CTS_STEP)] ? $::env(CTS_STEP) : "tree"}]
 
 set start_time [clock seconds]
 switch $step {
-  tree   { load_stage $build_dir/3_place.odb }
+  tree   {
+    set ::building_clock_tree 1
+    load_stage $build_dir/3_place.odb
+  }
   repair { load_stage $build_dir/4_1_tree.odb }
   shift  {
     set sdc_file $project_root/constraints/shift.sdc
@@ -142,7 +145,7 @@ proc mean {values} {
 set clock_roots {
   clk_core  u_pad_clk_core/p2c
   mclk      u_core.u_mclk_mux.u_cell/X
-  tx_bclk   u_core.u_txclk.u_bclk_mux.u_cell/X
+  tx_bclk   u_core.u_txclk.u_bclk_or.u_cell/X
   rx_bclk0  u_core.u_rxclk_mux0.u_cell/X
   rx_bclk1  u_core.u_rxclk_mux1.u_cell/X
   rx_bclk2  u_core.u_rxclk_mux2.u_cell/X

@@ -742,6 +742,7 @@ module asrc_core (
   logic        frame_start;
   logic [95:0] slot_sample;
   logic        slot_soft_rst;
+  logic        slot_cut;
 
   tx_clock u_txclk (
     .mclk           (mclk_root),
@@ -757,6 +758,7 @@ module asrc_core (
     .frame_start    (frame_start),
     .slot_sample    (slot_sample),
     .slot_soft_rst  (slot_soft_rst),
+    .slot_cut       (slot_cut),
     .frame_gray     (out_frame_gray),
     .tx_bclk        (tx_bclk),
     .mclk_out       (mclk_out),
@@ -770,6 +772,7 @@ module asrc_core (
     .frame_start (frame_start),
     .slot_sample (slot_sample[23:0]),
     .soft_rst    (slot_soft_rst),
+    .cut         (slot_cut),
     .tx_data     (tx_data[0]),
     .tx_fsync    (tx_fsync[0])
   );
@@ -781,6 +784,7 @@ module asrc_core (
     .frame_start (frame_start),
     .slot_sample (slot_sample[47:24]),
     .soft_rst    (slot_soft_rst),
+    .cut         (slot_cut),
     .tx_data     (tx_data[1]),
     .tx_fsync    (tx_fsync[1])
   );
@@ -792,6 +796,7 @@ module asrc_core (
     .frame_start (frame_start),
     .slot_sample (slot_sample[71:48]),
     .soft_rst    (slot_soft_rst),
+    .cut         (slot_cut),
     .tx_data     (tx_data[2]),
     .tx_fsync    (tx_fsync[2])
   );
@@ -803,6 +808,7 @@ module asrc_core (
     .frame_start (frame_start),
     .slot_sample (slot_sample[95:72]),
     .soft_rst    (slot_soft_rst),
+    .cut         (slot_cut),
     .tx_data     (tx_data[3]),
     .tx_fsync    (tx_fsync[3])
   );

@@ -177,8 +177,8 @@ module bank_crossbar #(
 
   // last_frame is the frame of the last slot 0 entry stored for a port, and
   // first_frame that of the first one stored after the port started again:
-  // after rst_n, the bank clear, its soft reset, a frame event timeout or a
-  // break in its slot order. A stopped port keeps its window until it
+  // after rst_n, the bank clear, the release of its soft reset, a frame
+  // event timeout or a break in its slot order. A stopped port keeps its window until it
   // restarts, so it decays through its own frames.
   logic [11:0] next_slot_q;
   logic [3:0]  out_of_order;
@@ -206,15 +206,30 @@ module bank_crossbar #(
 
   assign frame_stored = stage_grant && (stage_slot_q == 3'd0);
 
-  // A soft reset holds the restart, so a slot 0 entry still in flight from
-  // before it cannot open the new window. A slot 0 entry that breaks the
-  // order arms the restart as it is taken and opens the window itself.
+  // A port soft reset arms the restart at its release. Entries drained while
+  // the reset is held were written before it, so they extend the old window,
+  // and the first slot 0 entry stored after the release is the first one
+  // written after it. A slot 0 entry that breaks the order arms the restart
+  // as it is taken and opens the window itself.
+  logic [3:0] soft_rst_rx_q;
+  logic [3:0] rx_release;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      soft_rst_rx_q <= '0;
+    end else begin
+      soft_rst_rx_q <= soft_rst_rx;
+    end
+  end
+
+  assign rx_release = soft_rst_rx_q & ~soft_rst_rx;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       restart_q <= 4'hF;
     end else begin
       for (int n = 0; n < 4; n++) begin
-        if (discard || soft_rst_rx[n] || port_timeout[n] || out_of_order[n]) begin
+        if (discard || rx_release[n] || port_timeout[n] || out_of_order[n]) begin
           restart_q[n] <= 1'b1;
         end else if (frame_stored && (stage_port_q == 2'(n))) begin
           restart_q[n] <= 1'b0;
@@ -476,6 +491,16 @@ module bank_crossbar #(
         assert ((rd_req[lane] && rd_req[other] && (rd_bank[3*lane +: 3] == rd_bank[3*other +: 3])) !== 1'b1);
       end
       assert ((rd_req[lane] && clear_busy_q) !== 1'b1);
+    end
+  end
+
+  // A port's entries from before its soft reset are stored before the
+  // release. Its receive side stops writing within three bit clocks of the
+  // write that sets the reset, and the write that clears it comes one ring
+  // packet later at the earliest.
+  always @(posedge clk) begin
+    for (int n = 0; n < 4; n++) begin
+      assert ((rx_release[n] && (fifo_valid[n] || (stage_valid_q && stage_port_q == 2'(n)))) !== 1'b1);
     end
   end
 

@@ -40,7 +40,6 @@ module rate_estimator (
   localparam int          OUTPUT_STREAM    = 5;
   localparam logic [5:0]  SETTLED_PERIODS  = 6'd16;
   localparam logic [6:0]  VALID_EVENTS     = 7'd66;
-  localparam logic [15:0] LAG_FRAMES       = 16'd2;
   localparam int          CORRECTION_SHIFT = 4;
 
   // ==========================================================================
@@ -220,8 +219,11 @@ module rate_estimator (
     end
   end
 
-  // A period more than 64 cycles off the filter restarts it. The step is
-  // rounded, since a floor would bias the period low by 1/128 cycle.
+  // A period more than 64 cycles off the filter is dropped and restarts the
+  // count, so the filter takes the next period whole. The filtered period
+  // stands meanwhile, so one early or late frame never reaches the ratio.
+  // The step is rounded, since a floor would bias the period low by 1/128
+  // cycle.
   logic        outlier;
   logic [28:0] step;
   logic        step_round;
@@ -235,9 +237,6 @@ module rate_estimator (
       step_round = difference_q[5'(shift_q) - 5'd1];
     end
     filtered = 28'({1'b0, base_q} + step + {28'd0, step_round});
-    if (outlier) begin
-      filtered = {sample_q, 12'd0};
-    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -249,11 +248,13 @@ module rate_estimator (
         if (stream_restart[s]) begin
           periods_q[s] <= '0;
         end else if (update_q && update_stream_q == 3'(s)) begin
-          period_q[s] <= filtered;
-          if (outlier) begin
-            periods_q[s] <= 6'd1;
-          end else if (periods_q[s] != '1) begin
-            periods_q[s] <= periods_q[s] + 6'd1;
+          if (outlier && periods_q[s] != '0) begin
+            periods_q[s] <= '0;
+          end else begin
+            period_q[s] <= filtered;
+            if (periods_q[s] != '1) begin
+              periods_q[s] <= periods_q[s] + 6'd1;
+            end
           end
         end
       end
@@ -274,12 +275,14 @@ module rate_estimator (
   // Frame indices and output frame snapshot
   // ==========================================================================
 
-  // One count per frame event, reset by rst_n alone like the writer's count
+  // One count per frame event, reset by rst_n alone like the writer's count.
+  // It is held one below the frame number, the highest integer position
+  // that the next frame event allows.
   logic [PORTS-1:0][15:0] frame_index_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_index_q <= '0;
+      frame_index_q <= '1;
     end else begin
       for (int n = 0; n < PORTS; n++) begin
         if (frame_event[n]) begin
@@ -296,6 +299,7 @@ module rate_estimator (
   logic [PORTS-1:0][15:0] snap_age_q;
   logic [PORTS-1:0]       snap_running_q;
   logic [PORTS-1:0]       moved_q;
+  logic [PORTS-1:0]       arrived_q;
   logic                   publish_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -303,12 +307,14 @@ module rate_estimator (
       snap_age_q     <= '0;
       snap_running_q <= '0;
       moved_q        <= '0;
+      arrived_q      <= '0;
       publish_q      <= 1'b0;
     end else begin
       publish_q <= out_frame_event & ~soft_rst_conv;
       if (out_frame_event) begin
         snap_age_q     <= age_q[PORTS-1:0];
         snap_running_q <= seen_q[PORTS-1:0];
+        arrived_q      <= moved_q | frame_event;
         moved_q        <= frame_event;
       end else begin
         moved_q <= moved_q | frame_event;
@@ -322,13 +328,19 @@ module rate_estimator (
 
   // After each output frame one engine works through the ports: ratio and
   // frame fraction from a shared divider, then the target position, its
-  // error and the position for the next output frame. Positions are 16.20
-  // bits, of which the scheduler takes 16.16. Position sums take two
-  // cycles, fraction first.
+  // error, the position for the next output frame and its limit. Positions
+  // are 16.20 bits, of which the scheduler takes 16.16. Position sums take
+  // two cycles, fraction first.
   localparam int FRACTION = 20;
   localparam int POSITION = 16 + FRACTION;
   localparam int QUOTIENT = 4 + FRACTION;
   localparam int STEP     = 6 + FRACTION;
+
+  // The target lags the last frame event by two frames and 1/64 frame. The
+  // fraction keeps a position that moves into a new frame that long behind
+  // the frame event that it needs, so a publication waits on a late event
+  // only.
+  localparam logic [POSITION-1:0] TARGET_LAG = (POSITION'(1) << FRACTION) + (POSITION'(1) << (FRACTION - 6));
 
   typedef enum logic [3:0] {
     ENGINE_IDLE,
@@ -358,12 +370,12 @@ module rate_estimator (
   logic [POSITION-1:0]            error_q;
   logic [STEP-1:0]                step_q;
   logic                           restart_q;
-  logic                           coast_q;
   logic [PORTS-1:0]               tracking_q;
   logic [FRACTION-1:0]            low_q;
   logic                           carry_q;
   logic [PORTS-1:0][POSITION-1:0] position_q;
   logic [PORTS-1:0][POSITION-1:0] next_position_q;
+  logic [PORTS-1:0]               need_event_q;
 
   // Restoring divider step, quotient = dividend * 2^20 / divisor
   logic [28:0] partial;
@@ -375,13 +387,13 @@ module rate_estimator (
   // Current port
   logic [27:0]         port_period;
   logic [15:0]         port_age;
-  logic [15:0]         port_frame;
+  logic [15:0]         port_limit;
   logic [POSITION-1:0] port_position;
   logic                port_settled;
 
   assign port_period   = period_q[port_q];
   assign port_age      = snap_age_q[port_q];
-  assign port_frame    = frame_index_q[port_q] - {15'd0, moved_q[port_q]};
+  assign port_limit    = frame_index_q[port_q] - {15'd0, moved_q[port_q]};
   assign port_position = position_q[port_q];
   assign port_settled  = (periods_q[port_q] >= SETTLED_PERIODS) && (periods_q[OUTPUT_STREAM] >= SETTLED_PERIODS);
 
@@ -406,11 +418,12 @@ module rate_estimator (
     sum_high = operand_a[POSITION-1:FRACTION] + operand_b[POSITION-1:FRACTION] + {15'd0, carry_q};
   end
 
-  // Correction step. A port that is not tracking yet, or is off by half a
-  // frame or more, restarts from the target instead of being pulled in
-  // slowly. A port that was not running at the output frame event, or
-  // whose ratio or fraction overflowed, coasts by its ratio alone, or by
-  // one frame while it has no period.
+  // Correction step. A port that is not tracking yet is placed on its
+  // target, and a tracking port half a frame or more behind it restarts
+  // from the target plus its ratio. A tracking port ahead of its target is
+  // only slowed, never stepped back. A port that was not running at the
+  // output frame event, or whose ratio or fraction overflowed, coasts by
+  // its ratio alone, or by one frame while it has no period.
   localparam logic [QUOTIENT-1:0] ONE_FRAME = QUOTIENT'(1) << FRACTION;
 
   logic                error_large;
@@ -421,12 +434,26 @@ module rate_estimator (
 
   assign error_large = error_q[POSITION-1:FRACTION-1] != {(16 + 1){error_q[POSITION-1]}};
   assign coast       = !snap_running_q[port_q] || overflow_q || late_q;
-  assign restart     = !coast && (!tracking_q[port_q] || error_large);
+  assign restart     = !coast && (!tracking_q[port_q] || (error_large && !error_q[POSITION-1]));
   assign coast_ratio = overflow_q ? ONE_FRAME : ratio_q;
 
   // A coasting port stops once it is 2^14 frames ahead of its target, so
   // that it never wraps round into the frames stored before it stopped.
   assign hold = error_q[POSITION-1:POSITION-2] == 2'b10;
+
+  // Frame fraction, held below one frame while the next event is overdue
+  logic [FRACTION-1:0] fraction_held;
+
+  assign fraction_held = (quotient_q[QUOTIENT-1:FRACTION] != '0) ? '1 : quotient_q[FRACTION-1:0];
+
+  logic [STEP-1:0] correction;
+
+  assign correction = STEP'($signed(error_q) >>> CORRECTION_SHIFT) + {2'd0, ratio_q};
+
+  // Frames of the new position beyond port_limit
+  logic [15:0] beyond_limit;
+
+  assign beyond_limit = sum_high - port_limit;
 
   // Period window against the output, kept registered beside the divider
   logic [28:0] spread_q;
@@ -544,10 +571,12 @@ module rate_estimator (
       error_q         <= '0;
       step_q          <= '0;
       restart_q       <= 1'b0;
-      coast_q         <= 1'b0;
       low_q           <= '0;
       carry_q         <= 1'b0;
       next_position_q <= '0;
+      need_event_q    <= '0;
+    end else if (soft_rst_conv) begin
+      need_event_q <= '0;
     end else begin
       case (state_q)
         // Ratio of the output period to the input period
@@ -577,9 +606,8 @@ module rate_estimator (
           end
         end
 
-        // The target lags the last input frame event by LAG_FRAMES
         ENGINE_TARGET: begin
-          target_q <= {port_frame - LAG_FRAMES + {12'd0, quotient_q[QUOTIENT-1:FRACTION]}, quotient_q[FRACTION-1:0]};
+          target_q <= {port_limit, fraction_held} - TARGET_LAG;
         end
 
         ENGINE_ERROR_LOW: begin
@@ -593,13 +621,12 @@ module rate_estimator (
 
         ENGINE_STEP: begin
           restart_q <= restart;
-          coast_q   <= coast;
           if (coast) begin
             step_q <= hold ? '0 : {2'd0, coast_ratio};
           end else if (restart) begin
-            step_q <= {2'd0, ratio_q};
+            step_q <= tracking_q[port_q] ? {2'd0, ratio_q} : '0;
           end else begin
-            step_q <= STEP'($signed(error_q) >>> CORRECTION_SHIFT) + {2'd0, ratio_q};
+            step_q <= correction[STEP-1] ? '0 : correction;
           end
         end
 
@@ -608,8 +635,15 @@ module rate_estimator (
           carry_q <= sum_low[FRACTION];
         end
 
+        // A running port's position may move into frame port_limit only
+        // once the next frame event has arrived, and no further
         ENGINE_NEXT_HIGH: begin
-          next_position_q[port_q] <= {sum_high, low_q};
+          need_event_q[port_q] <= snap_running_q[port_q] && !beyond_limit[15];
+          if (snap_running_q[port_q] && !beyond_limit[15] && beyond_limit != 16'd0) begin
+            next_position_q[port_q] <= {port_limit, {FRACTION{1'b1}}};
+          end else begin
+            next_position_q[port_q] <= {sum_high, low_q};
+          end
         end
 
         default: begin
@@ -643,11 +677,17 @@ module rate_estimator (
     end
   end
 
+  // A running port's position that needs a frame event which has not
+  // arrived stands still. A port that has stopped since goes on.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       position_q <= '0;
     end else if (publish_q) begin
-      position_q <= next_position_q;
+      for (int n = 0; n < PORTS; n++) begin
+        if (!need_event_q[n] || arrived_q[n] || !seen_q[n]) begin
+          position_q[n] <= next_position_q[n];
+        end
+      end
     end
   end
 
@@ -663,7 +703,7 @@ module rate_estimator (
         if (stream_restart[n]) begin
           tracking_q[n] <= 1'b0;
         end else if (state_q == ENGINE_NEXT_HIGH && port_q == 2'(n)) begin
-          tracking_q[n] <= !coast_q;
+          tracking_q[n] <= snap_running_q[n] && !overflow_q;
         end
       end
     end

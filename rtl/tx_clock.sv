@@ -24,6 +24,7 @@ module tx_clock (
   output logic         frame_start,
   output logic [95:0]  slot_sample,
   output logic         slot_soft_rst,
+  output logic         slot_cut,
 
   // Frame index to the core
   output logic [2:0]   frame_gray,
@@ -90,27 +91,60 @@ module tx_clock (
     end
   end
 
-  // The divider flop feeds a gate cell, which carries the generated clock
-  // definition. At divide by 1 the gate stops the divided clock and the mux
-  // passes MCLK itself. In test mode the mux selects MCLK, which is then the
-  // core clock.
+  // Clock switch. MCLK and the divided clock each pass their own gate into
+  // an OR, and one side is gated on only once the other is gated off, so
+  // the bit clock never carries a short pulse. Both enables are launched on
+  // the falling MCLK edge, half a period from the rising edge that moves
+  // MCLK and the divided clock, so each gate's latch takes a settled enable.
+  // Going back to MCLK waits four falling edges, because the divided gate
+  // closes only at the end of its clock's high phase (two MCLK periods at
+  // divide by 4). In test mode only MCLK passes, and it is then the core
+  // clock.
+  logic       mclk_enable_q;
+  logic       divided_enable_q;
+  logic [1:0] switch_wait_q;
+
+  always_ff @(negedge mclk or negedge rst_n) begin
+    if (!rst_n) begin
+      mclk_enable_q    <= 1'b1;
+      divided_enable_q <= 1'b0;
+      switch_wait_q    <= '0;
+    end else if (divided_run_q) begin
+      mclk_enable_q    <= 1'b0;
+      divided_enable_q <= !mclk_enable_q;
+      switch_wait_q    <= 2'd3;
+    end else begin
+      divided_enable_q <= 1'b0;
+      if (!divided_enable_q && switch_wait_q != 2'd0) begin
+        switch_wait_q <= switch_wait_q - 2'd1;
+      end
+      if (!divided_enable_q && switch_wait_q == 2'd0) begin
+        mclk_enable_q <= 1'b1;
+      end
+    end
+  end
+
+  logic mclk_gated;
   logic divided_clk;
-  logic divided_select;
+
+  clock_gate u_mclk_gate (
+    .clk         (mclk),
+    .enable      (mclk_enable_q),
+    .test_enable (test_mode),
+    .gclk        (mclk_gated)
+  );
 
   clock_gate u_divided_gate (
     .clk         (divided_q),
-    .enable      (divided_run_q),
+    .enable      (divided_enable_q && !test_mode),
     .test_enable (1'b0),
     .gclk        (divided_clk)
   );
 
-  assign divided_select = divided_run_q && !test_mode;
-
-  clock_mux u_bclk_mux (
-    .clk0   (mclk),
-    .clk1   (divided_clk),
-    .select (divided_select),
-    .clk    (bclk)
+  clock_or u_bclk_or (
+    .clk0 (mclk_gated),
+    .clk1 (divided_clk),
+    .clk  (bclk)
   );
 
   // ==========================================================================
@@ -151,6 +185,23 @@ module tx_clock (
   assign slot_load   = (position_q[4:0] == 5'd31);
   assign frame_start = (position_q == 8'd255);
   assign frame_gray  = frame_gray_q;
+
+  // A soft reset cuts the slot under way from the first falling edge after
+  // its synchronizer. The cut lasts to the next load edge, so a release in
+  // mid-slot sends no remainder of the sample.
+  logic slot_cut_q;
+
+  always_ff @(negedge bclk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_cut_q <= 1'b0;
+    end else if (soft_rst_mclk) begin
+      slot_cut_q <= 1'b1;
+    end else if (slot_load) begin
+      slot_cut_q <= 1'b0;
+    end
+  end
+
+  assign slot_cut = soft_rst_mclk || slot_cut_q;
 
   // ==========================================================================
   // Ring fetch, MCLK domain
@@ -267,7 +318,7 @@ module tx_clock (
   end
 
   assign slot_sample   = {sample_q[3], sample_q[2], sample_q[1], sample_q[0]};
-  assign slot_soft_rst = slot_soft_rst_q;
+  assign slot_soft_rst = slot_soft_rst_q || soft_rst_mclk;
 
   // ==========================================================================
   // Forwarded clocks and word clock

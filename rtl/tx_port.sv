@@ -9,14 +9,15 @@ module tx_port (
   input  logic        frame_start,
   input  logic [23:0] slot_sample,
   input  logic        soft_rst,
+  input  logic        cut,
   output logic        tx_data,
   output logic        tx_fsync
 );
 
   // Launch on the falling edge of the forwarded bit clock, so that every
   // change at the pad sits half a bit period away from the far end's sampling
-  // edge. slot_sample and soft_rst come from the MCLK side and are stable from
-  // mid-slot until after the load edge.
+  // edge. slot_sample comes from the MCLK side and is stable from mid-slot
+  // until after the load edge. A cut holds the pad low until the next load.
   logic [31:0] shift_q;
   logic        fsync_q;
 
@@ -28,7 +29,7 @@ module tx_port (
       shift_q <= soft_rst ? 32'd0 : {slot_sample, 8'd0};
       fsync_q <= frame_start && !soft_rst;
     end else begin
-      shift_q <= {shift_q[30:0], 1'b0};
+      shift_q <= {shift_q[30] && !cut, shift_q[29:0], 1'b0};
       fsync_q <= 1'b0;
     end
   end
