@@ -238,13 +238,14 @@ the order of Table 1.
 
 A reference (a receive port or ``wclk_in``) is valid for the PLL while its
 frame period lies within PLL_TOLERANCE of PLL_NOMINAL. PLL_NOMINAL resets
-to the 96 kHz frame period counted in 1/256 core cycles, and
-PLL_TOLERANCE to 1,900 ppm of it (Interface, sections 6.2 and 9), so other
-frame rates need PLL_NOMINAL written again. Because the periods are
-counted in ``clk_core`` cycles, an error in the ``clk_core`` frequency
-moves every reference by the same amount within that window. The
-Specification sets no frequency tolerance or jitter for ``clk_core``,
-other than the 0.261 ns (3% of the period) of setup uncertainty that the
+to the 96 kHz frame period counted in 1/256 core cycles, and PLL_TOLERANCE
+to 1,900 ppm of it (Interface, sections 6.2 and 9), so another frame rate
+needs PLL_NOMINAL, PLL_TOLERANCE, EST_TIMEOUT and EST_TOLERANCE written for
+its frame period (at 48 kHz 613,333, 1,166, 3,594 and 644). Because the
+periods are counted in ``clk_core`` cycles, an error in the ``clk_core``
+frequency moves every reference by the same amount within that window. The
+Specification sets no frequency tolerance or jitter for ``clk_core``, other
+than the 0.261 ns (3% of the period) of setup uncertainty that the
 constraints allow.
 
 The loop reacts to a reference event within a fixed number of core

@@ -209,11 +209,12 @@ The far end changes data and frame sync on the falling edge of the bit
 clock, and the chip samples both on the rising edge. A port is framed once
 it has seen frame sync. A frame sync that arrives at a bit other than bit 0
 of slot 0 restarts the frame there. Each sample enters the port's FIFO as
-one 27-bit entry {slot[2:0], sample[23:0]}, written whole. The FIFO holds 8
-entries. The port's frame event toggles when the slot 0 entry is written
-into the FIFO and reaches the core 3 core cycles after the toggle edge
-lands. If the FIFO is full when a sample completes, that sample is dropped
-and ERROR[4 + n] is set.
+one 27-bit entry {slot[2:0], sample[23:0]}, written whole, on the rising
+edge of the bit clock after the one that samples its last bit. The FIFO
+holds 8 entries. The port's frame event toggles when the slot 0 entry is
+written into the FIFO and reaches the core 3 core cycles after the toggle
+edge lands. If the FIFO is full when a sample completes, that sample is
+dropped and ERROR[4 + n] is set.
 
 4.3 Transmit ports and clocks
 -----------------------------
@@ -228,7 +229,11 @@ frame rate with a 50% duty cycle.
 
 The divider can be changed only while the transmit domain runs, because a
 write to CONTROL is refused while it is in reset. The frame in which the
-change lands is not specified, and every following frame is whole.
+change lands is not specified, and every following frame is whole. A change
+of the divider switches the bit clock without a short pulse. The running
+clock is gated off on its own clock before the other is gated on, so the
+bit clock stays low for one to four MCLK periods at the switch and every
+pulse lasts at least half an MCLK period.
 
 
 5 Register Ring
@@ -307,7 +312,8 @@ access at the target. Every reply from a target carries ack 1.
    * - coefficient write while run is set
      - refused, macros unchanged, err 1, ERROR[1]
    * - unknown address, op 3, write to an RO register, read of a WO register
-     - refused, data 0 in a read reply, err 1, ERROR[2]
+     - refused, data 0 in a read reply, err 1, ERROR[2] alone, also for a
+       domain in soft reset
    * - core access not complete in 8 cycles
      - err 1, ERROR[3]
 
@@ -397,8 +403,9 @@ Table 10 gives the fields. Values in parentheses are reset values.
    STATUS           [3:0]       port n valid for conversion (0)
    STATUS           [8:4]       reference r valid for the PLL, r = 0 to 3 ports, 4 word clock (0)
    STATUS           [9]         PLL locked (0)
-   STATUS           [10]        PLL in holdover, 1 while it tracks no reference (1)
-   STATUS           [11]        alarm, 1 while no reference is valid for the PLL (1)
+   STATUS           [10]        PLL in holdover, 1 while it tracks no reference (1). A newly
+                                selected reference is tracked from its first event.
+   STATUS           [11]        alarm, 1 while no reference in PLL_PRIORITY is valid for the PLL (1)
    STATUS           [14:12]     selected reference r, 7 while none is selected (7)
    STATUS           [15]        run, a copy of CONTROL[0] (0)
    PLL_PRIORITY     [14:0]      five 3-bit reference numbers, [2:0] highest priority, [14:12] lowest
@@ -427,9 +434,9 @@ Table 10 gives the fields. Values in parentheses are reset values.
 
 The ERROR bits are sticky and are cleared by writing 1. ERROR[8] and the
 bits above it are reserved and read as 0. PLL_PRIORITY entries 5 to 7 are
-reserved. A fade length outside 16 to 256 is used as the nearer limit. A
-coefficient write goes to word w of both coefficient macros and is
-accepted only while run is clear and the converter is out of reset.
+reserved. A fade length outside 16 to 256 is stored, and reads back, as the
+nearer limit. A coefficient write goes to word w of both coefficient macros
+and is accepted only while run is clear and the converter is out of reset.
 The macros have no reset value, so all 512 words must be written before run
 is set.
 
@@ -463,7 +470,8 @@ stored for port n. ``first_frame[n]`` is the number of the first slot 0
 entry that it stored for port n after the last of these events:
 
 - ``rst_n`` or a converter soft reset,
-- a soft reset of port n,
+- a soft reset of port n, for which the entry is the first slot 0 entry
+  written into the FIFO after the release,
 - no frame event of port n for EST_TIMEOUT core cycles,
 - an entry of port n whose slot does not follow that of the entry before
   it (a frame cut short by an early frame sync, or an entry dropped from a
@@ -481,7 +489,8 @@ all three conditions hold:
 After ``rst_n`` and after a converter soft reset, every tap of port n reads
 as zero until the writer has stored the next slot 0 entry of port n. After
 the other events the old window holds until that entry is stored, so a port
-that stops keeps decaying through its own frames. Once
+that stops keeps decaying through its own frames. Entries that the FIFO
+drains during a soft reset of port n extend the old window. Once
 (``last_frame[n]`` − ``first_frame[n]``) mod 2^16 would reach 128,
 ``first_frame[n]`` moves to ``last_frame[n]`` − 127 instead, so the window
 never wraps after 2^16 frames.
@@ -501,10 +510,20 @@ Port n is valid for conversion (STATUS[n]) while all of these hold:
   release of its port soft reset, a frame event timeout of the port, and a
   break in its slot order,
 - its filtered frame period lies within EST_TOLERANCE of the output frame
-  period, and its period filter has taken at least 16 periods since it
-  last restarted (at ``rst_n``, at a port soft reset or timeout, and at a
-  period more than 64 core cycles from the filtered one),
+  period, which the same filter forms from the output frame events, and its
+  period filter has taken at least 16 periods since it last restarted (at
+  ``rst_n``, at a port soft reset or timeout, and at a period more than 64
+  core cycles from the filtered one),
 - its last frame event is younger than EST_TIMEOUT.
+
+The filter takes its first period whole, the 2nd with a weight of 1/2, the
+3rd and 4th with 1/4, the 5th to 8th with 1/8, the 9th to 16th with 1/16,
+the 17th to 32nd with 1/32 and each later one with 1/64, rounded. A period
+more than 64 core cycles from the filtered one is not taken. It restarts
+the count of periods, so the next period is taken whole as the first and
+the 16 periods are counted again from it. The filtered period is kept
+until then, and the ratio and position do not use the period that was not
+taken.
 
 The count of 66 is the 64 taps and the lag of two frames of section 7.3,
 so that every tap of a valid port reads a frame stored since the port last
@@ -516,10 +535,12 @@ new count. After a slot break the count starts again when the writer
 stores the slot 0 entry that opens the new window, and the frame event of
 that entry is the first of the new count. The rule is applied after each
 output frame event, and its result takes effect with the positions of the
-next output frame. A port soft reset removes the port in the cycle in
-which it is written. A timeout, and the restart of the count after a slot
-break, remove it at the next output frame. Validity steers the crossfade
-of section 8.1 but gates no tap, since the tap rules already keep stale
+next output frame. A new EST_TIMEOUT applies from the cycle after its
+write, and a new EST_TOLERANCE from the first evaluation of the rule after
+it. A port soft reset removes the port in the cycle in which it is
+written. A timeout, and the restart of the count after a slot break,
+remove it at the next output frame. Validity steers the crossfade of
+section 8.1 but gates no tap, since the tap rules already keep stale
 history out of the converted samples.
 
 7.3 Position and taps
@@ -541,12 +562,21 @@ and the rounds of that frame start from them.
 
 While port n runs, the estimator keeps I_n at least two frames behind the
 newest frame stored for it, so every frame that a round reads has all eight
-slots stored.
+slots stored, and its position never moves back, though it may stand still
+while the port's next frame event is overdue. The position follows a target
+two frames behind the last frame event of the port, plus the time since
+that event divided by the filtered period of the port, and this frame
+fraction is held below one frame. A position that needs a frame event which
+has not arrived by the output frame event that publishes it is held at the
+previous position instead. A running port's position moves back only when
+it is placed afresh after a stop.
 
 A port that has had no frame event for EST_TIMEOUT core cycles, or is in
 soft reset, is stopped. At each output frame its position advances by its
-last ratio, the output frame period over the last filtered period of the
-port, without correction from timestamps, and it never moves back. A port
+last ratio, the filtered output frame period over the last filtered
+period of the port, without correction from timestamps, and it never moves
+back. The position of the first output frame after the stop was formed
+while the port still ran, so only the later steps equal the ratio. A port
 that has had no period since ``rst_n`` advances by exactly one frame. The
 taps of a stopped port thus run past ``last_frame[n]`` about 64 output
 frames after it stops, and its channels decay to silence through the
@@ -640,6 +670,7 @@ samples. If the backup's port is lost too, B is 0 and the slot fades to
 silence. A primary that returns during TO_BACKUP does not stop the fade,
 and the slot fades back in once k reaches L. A converter soft reset or a
 clear run bit makes every slot write 0 and return to NORMAL with k = 0.
+Slots of frames already routed may leave as routed or as 0.
 
 8.2 Output buffer
 -----------------
@@ -678,8 +709,14 @@ run as usual.
 References are numbered 0 to 3 for the receive ports and 4 for the word
 clock input, whose event is its rising edge. A reference is valid for the
 PLL (STATUS[8:4]) while its frame period lies within PLL_TOLERANCE of
-PLL_NOMINAL. This test is separate from the conversion test of section 7.2.
-The PLL locks to the valid reference that comes first in PLL_PRIORITY.
+PLL_NOMINAL. This window is separate from the conversion window of section
+7.2, but a reference's period filter restarts after EST_TIMEOUT core cycles
+without an event, so EST_TIMEOUT must exceed the reference frame period. A
+reference becomes valid once its period filter has taken 16 periods. It is
+lost 23/16 to 24/16 nominal periods after its last event, or EST_TIMEOUT
+core cycles after it if that is sooner. A receive port in soft reset is not
+valid from two core cycles after the write. The PLL locks to the valid
+reference that comes first in PLL_PRIORITY.
 
 At each event of the selected reference the PLL samples the DCO period
 count and forms the phase error e = expected − sampled count, in MCLK
@@ -703,9 +740,9 @@ follows the same rule. The tuning word leaves with a one-cycle strobe,
 which is held low while ``test_mode`` is 1. The tuning word is 2^23 (the
 DCO's centre) after reset and is strobed once when the PLL leaves reset.
 
-STATUS[11] and ``status_alarm`` are 1 while no reference is valid for the
-PLL. This covers holdover with no reference to switch to, and the time
-after reset before any reference qualifies.
+STATUS[11] and ``status_alarm`` are 1 while no reference in PLL_PRIORITY is
+valid for the PLL. This covers holdover with no reference to switch to, and
+the time after reset before any reference qualifies.
 
 
 10 Resets
@@ -757,7 +794,7 @@ reset.
      - The scheduler, lanes, writer, routing stage and the estimator's
        position state are held in reset. The writer drains the FIFOs and
        discards the samples, and silence is written to the output ring.
-       Writes to conv registers and to COEF are refused.
+       Writes to conv registers and to COEF are refused. STATUS[3:0] read 0.
      - Conversion resumes at an output frame event and every slot starts
        in NORMAL. Every tap of a port reads as zero until the writer has
        stored its next slot 0 entry, and ports become valid again under
@@ -765,13 +802,16 @@ reset.
    * - RESET[6], PLL
      - The PLL and the DCO port are in their reset state, with the
        integrator at 2^23. No tuning strobe is sent, so MCLK keeps its last
-       frequency. Writes to pll registers are refused.
+       frequency. Writes to pll registers are refused. PLL_TUNE reads 2^23
+       and PLL_PHASE 0.
      - The tuning word 2^23 is strobed once, and reference selection
        starts afresh.
 
 A soft reset takes effect in its domain once it has passed that domain's
 two-flop synchronizer. A FIFO entry is written whole or not at all. A
-transmit slot under way when the reset arrives is cut short.
+transmit soft reset cuts short the slot under way, and ``tx_data`` and
+``tx_fsync`` are low from the first falling edge of the bit clock after the
+synchronizer.
 
 
 11 Shared Resources and Ordering
