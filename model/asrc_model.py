@@ -180,10 +180,12 @@ class HistoryBanks:
         self.next_slot = [0] * PORTS
 
     def gap(self, port):
-        """Port soft reset, timeout or a break in slot order.
+        """Timeout, a break in slot order or the release of a port soft reset.
 
         The old window holds until the next slot 0 entry, so a stopped port
-        keeps decaying through its own frames instead of being cut.
+        keeps decaying through its own frames instead of being cut.  A soft
+        reset takes effect at its release, because entries that the FIFO
+        drains during the reset still belong to the old window.
         """
         self.restart[port] = True
 
@@ -352,9 +354,13 @@ class Router:
 
 
 def mark_gaps(estimator, banks, stamp):
-    """The writer restarts a port after its soft reset or a frame event timeout."""
+    """The writer restarts a port after a frame event timeout.
+
+    A port in soft reset is left alone, because the writer restarts it
+    at the release.
+    """
     for port in range(estimator.ports):
-        if estimator.stopped(port, stamp):
+        if estimator.stopped(port, stamp) and not estimator.soft_reset[port]:
             banks.gap(port)
 
 
@@ -411,9 +417,14 @@ class RateEstimator:
     """Frame periods, ratios and input positions from core-cycle timestamps.
 
     Periods are filtered in 2^-16 core cycles (registers show 1/256), and
-    positions are kept in 2^-32 frames.  The position runs position_delay
-    frames behind the latest frame event, so the newest tap of a round is a
-    frame whose eight slots are stored.  A port is valid for conversion
+    positions are kept in 2^-32 frames.  A period more than outlier_cycles
+    from the filtered one is not taken and restarts the filter's count.
+    The position follows a target position_delay frames and
+    2^-margin_shift frame behind the latest frame event, plus the frame
+    fraction elapsed since it, held below one frame.  A running position
+    never moves back and is held at least position_delay frames behind the
+    newest frame, so the newest tap of a round is a frame whose eight slots
+    are stored.  A port is valid for conversion
     only after valid_events frame events since it last started, so that
     every tap of a valid port reads a frame stored since then, and after
     settle_periods periods of its filter.  A port without frame events
@@ -423,14 +434,17 @@ class RateEstimator:
     """
 
     def __init__(self, ports=PORTS, tolerance=322, timeout=1800,
-                 period_shift=8, position_shift=6, position_delay=2,
-                 valid_events=66, settle_periods=16, clear_cycles=512, hold_frames=1 << 14):
+                 period_shift=8, outlier_cycles=64, position_shift=6, position_delay=2,
+                 margin_shift=6, valid_events=66, settle_periods=16, clear_cycles=512,
+                 hold_frames=1 << 14):
         self.ports = ports
         self.tolerance = tolerance
         self.timeout = timeout
         self.period_shift = period_shift
+        self.outlier_cycles = outlier_cycles
         self.position_shift = position_shift
         self.position_delay = position_delay
+        self.margin_shift = margin_shift
         self.valid_events = valid_events
         self.settle_periods = settle_periods
         self.clear_cycles = clear_cycles
@@ -438,6 +452,7 @@ class RateEstimator:
 
         self.input_stamp = [None] * ports
         self.input_events = [0] * ports
+        self.previous_events = [0] * ports
         self.input_period = [None] * ports
         self.run_length = [0] * ports
         self.events = [0] * ports
@@ -456,13 +471,20 @@ class RateEstimator:
         self.output_period = None
 
     def _filter(self, period, run, measured):
-        # The first period after a restart loads the filter, then a running
-        # mean, then a fixed first-order filter.
+        """Filtered period and count of periods taken after one more period.
+
+        The first period after a restart loads the filter, then a running
+        mean, then a fixed first-order filter.  An outlier leaves the
+        filtered period as it is and restarts the count, so the next period
+        loads the filter.
+        """
         target = measured << 16
         if period is None or run == 0:
-            return target
+            return target, 1
+        if abs(target - period) > self.outlier_cycles << 16:
+            return period, 0
         shift = min(self.period_shift, run.bit_length())
-        return period + ((target - period + (1 << (shift - 1))) >> shift)
+        return period + ((target - period + (1 << (shift - 1))) >> shift), run + 1
 
     def _elapsed(self, port, stamp):
         return (stamp - self.input_stamp[port]) & 0xFFFFFFFF
@@ -484,7 +506,11 @@ class RateEstimator:
         self.events[port] = 0
 
     def stopped(self, port, stamp):
-        """True in soft reset or after a frame event timeout, which the writer takes as a gap."""
+        """True in soft reset or after a frame event timeout.
+
+        The writer takes a timeout as a gap, and a soft reset as a gap at
+        its release.
+        """
         return (self.soft_reset[port] or self.input_stamp[port] is None
                 or self._elapsed(port, stamp) >= self.timeout)
 
@@ -513,9 +539,8 @@ class RateEstimator:
             self.events[port] = 0
             self.run_length[port] = 0
         else:
-            self.input_period[port] = self._filter(self.input_period[port], self.run_length[port],
-                                                   self._elapsed(port, stamp))
-            self.run_length[port] += 1
+            self.input_period[port], self.run_length[port] = self._filter(
+                self.input_period[port], self.run_length[port], self._elapsed(port, stamp))
         self.input_stamp[port] = stamp
         if self._counting(stamp):
             self.events[port] = min(self.valid_events, self.events[port] + 1)
@@ -525,11 +550,12 @@ class RateEstimator:
     def output_event(self, stamp):
         """Advance every port to this output frame and return its positions."""
         if self.output_stamp is not None:
-            self.output_run += 1
-            self.output_period = self._filter(self.output_period, self.output_run - 1,
-                                              (stamp - self.output_stamp) & 0xFFFFFFFF)
+            self.output_period, self.output_run = self._filter(
+                self.output_period, self.output_run, (stamp - self.output_stamp) & 0xFFFFFFFF)
         self.output_stamp = stamp
-        return [self._advance(port, stamp) for port in range(self.ports)]
+        positions = [self._advance(port, stamp) for port in range(self.ports)]
+        self.previous_events = list(self.input_events)
+        return positions
 
     def _advance(self, port, stamp):
         period = self.input_period[port]
@@ -556,16 +582,40 @@ class RateEstimator:
             if self.position[port] - newest < self.hold_frames << 32:
                 self.position[port] += ratio
         else:
-            measured = newest + (self._elapsed(port, stamp) << 48) // period
-            error = measured - self.position[port] - ratio
-            if self.tracking[port] and abs(error) < 1 << 31:
-                self.position[port] += ratio + (error >> self.position_shift)
-            else:
-                self.position[port] = measured
-                self.tracking[port] = True
+            self.position[port] = self._track(port, stamp, newest, period, ratio)
 
         value = self.position[port]
         return Position((value >> 32) & 0xFFFF, (value >> 16) & 0xFFFF, self.valid[port])
+
+    def _track(self, port, stamp, newest, period, ratio):
+        """Position of a running port at this output frame.
+
+        The limit counts the frame events at the previous output frame
+        event, because the chip forms each position just after that event.
+        A position in the last frame that the limit allows needs one more
+        frame event since then, or the previous position stands.
+        """
+        fraction = min((self._elapsed(port, stamp) << 48) // period, (1 << 32) - 1)
+        target = newest - (1 << (32 - self.margin_shift)) + fraction
+        position = self.position[port]
+        if not self.tracking[port]:
+            self.tracking[port] = True
+            candidate = target
+        else:
+            # A port ahead of its target is only slowed, never stepped back.
+            error = target - position - ratio
+            if error >= 1 << 31:
+                candidate = target
+            else:
+                candidate = position + max(0, ratio + (error >> self.position_shift))
+
+        # limit and publication hold
+        limit = self.previous_events[port] - 1
+        if candidate >> 32 > limit:
+            candidate = ((limit + 1) << 32) - 1
+        if candidate >> 32 == limit and self.input_events[port] == self.previous_events[port]:
+            return position
+        return candidate
 
     def ratio_ppm(self, port):
         if self.input_period[port] is None or self.output_period is None:

@@ -354,6 +354,8 @@ def history_scenario(contents, offset_ppm=300.0):
         elif kind == "port_reset":
             in_port_reset = value
             estimator.set_soft_reset(port, value)
+            if not value:
+                banks.gap(port)
             epoch_pending = True
             waiting_for_sync = not value
         elif kind == "converter_reset":
@@ -420,6 +422,66 @@ def check_stale_history():
     ok = bad == 0 and valid > 100000 and tag_only > 0
     return ok, (f"power-up contents, stops with and without restart, port and converter soft resets: "
                 f"{valid} valid taps, {bad} stale or power-up; the tag alone would pass {tag_only}")
+
+
+def check_soft_reset_window():
+    """Entries drained during a port soft reset extend the old window.
+
+    Port 1 runs for 100 frames.  RESET[1] lands just after the frame event
+    of frame 101, whose slot 0 entry the writer stores only after the next
+    output frame event, and drains slots 1 and 2 too.  The window restarts
+    with the first slot 0 entry written into the FIFO after the release.
+    """
+    port = 1
+    period = 1198
+    estimator = model.RateEstimator()
+    banks = model.HistoryBanks()
+    stamp = 2000
+
+    def store(frame, slots):
+        for slot in slots:
+            banks.write(port, slot, frame, 1000 * frame + slot + 1)
+
+    def output_frame(offset):
+        estimator.output_event(stamp + offset)
+        model.mark_gaps(estimator, banks, stamp + offset)
+
+    def readable(frame):
+        return model.tap_sample(banks.channel(8 * port), frame, banks.first_frame[port],
+                                banks.last_frame[port]) != 0
+
+    for _ in range(100):
+        stamp += period
+        estimator.input_event(port, stamp)
+        store(estimator.input_events[port], range(model.BANKS))
+        output_frame(300)
+    window = banks.first_frame[port]
+
+    # reset with frame 101 in flight
+    stamp += period
+    estimator.input_event(port, stamp)
+    drained = estimator.input_events[port]
+    estimator.set_soft_reset(port, True)
+    output_frame(20)
+    store(drained, range(3))
+    during = (banks.first_frame[port], banks.last_frame[port], readable(drained - 1), readable(drained - 99))
+    for count in range(1, 6):
+        output_frame(20 + count * period)
+
+    # release, then the next frame sync
+    stamp += 6 * period
+    estimator.set_soft_reset(port, False)
+    banks.gap(port)
+    stamp += period
+    estimator.input_event(port, stamp)
+    restart = estimator.input_events[port]
+    store(restart, range(model.BANKS))
+    after = (banks.first_frame[port], banks.last_frame[port], readable(drained - 1), readable(drained))
+
+    ok = during == (window, drained, True, True) and after == (restart, restart, False, False)
+    return ok, (f"window {window} to 100; during the reset {during[0]} to {during[1]}, frames 100 and 2 "
+                f"readable {during[2]} {during[3]}; after the release {after[0]} to {after[1]}, frames 100 "
+                f"and 101 readable {after[2]} {after[3]}")
 
 
 # =============================================================================
@@ -698,7 +760,8 @@ def estimator_trace(offset_ppm, frames, stops=(), soft_resets=(), converter_rese
     stops holds (output frame, length in input frames) of a stopped bit
     clock, soft_resets and converter_resets hold (first, last) output frames
     of a reset.  Each slot 0 entry stores frame numbers as samples.  Returns
-    one row per output frame: estimator, banks and the unwrapped position.
+    one row per output frame: estimator, banks, the unwrapped position and
+    the periods that the port's filter has taken since it last restarted.
     """
     random = np.random.default_rng(seed)
     core = 1.0 / model.CORE_HZ
@@ -719,7 +782,7 @@ def estimator_trace(offset_ppm, frames, stops=(), soft_resets=(), converter_rese
         converter = any(first <= index <= last for first, last in converter_resets)
         if soft != estimator.soft_reset[0]:
             estimator.set_soft_reset(0, soft)
-            if soft:
+            if not soft:
                 banks.gap(0)
         if converter != estimator.converter_held:
             estimator.converter_reset(converter, stamp_of(time - 1e-6))
@@ -741,7 +804,8 @@ def estimator_trace(offset_ppm, frames, stops=(), soft_resets=(), converter_rese
         position = estimator.output_event(stamp)[0]
         model.mark_gaps(estimator, banks, stamp)
         rows.append((position, estimator.position[0], estimator.input_events[0], estimator.events[0],
-                     banks.first_frame[0], banks.last_frame[0], estimator.stopped(0, stamp)))
+                     banks.first_frame[0], banks.last_frame[0], estimator.stopped(0, stamp),
+                     estimator.run_length[0]))
     return rows
 
 
@@ -752,14 +816,16 @@ def check_estimator_validity():
     soft reset, the first valid frame is checked against the writer's
     window: the oldest tap of the position must not reach before
     first_frame, and validity must follow within two output frames of the
-    66th stored frame.
+    66th stored frame.  A stop shorter than EST_TIMEOUT gives one period
+    more than 64 cycles off, which restarts the count of 16 periods.
     """
     rows = estimator_trace(300.0, 1200, stops=[(200, 5.3), (420, 0.3)], soft_resets=[(600, 610)],
                            converter_resets=[(800, 830)])
     problems = []
     onsets = []
     previous = False
-    for index, (position, _, _, events, first, last, stopped) in enumerate(rows):
+    settle = model.RateEstimator().settle_periods
+    for index, (position, _, _, events, first, last, stopped, periods) in enumerate(rows):
         if position.valid:
             oldest = (position.frame - (model.TAPS - 1)) & 0xFFFF
             if first is None or ((oldest - first) & 0xFFFF) > ((last - first) & 0xFFFF):
@@ -768,17 +834,17 @@ def check_estimator_validity():
                 onsets.append((index, (last - first) & 0xFFFF, events))
         stored = None if first is None else ((last - first) & 0xFFFF) + 1
         if not position.valid and stored is not None and stored >= model.RateEstimator().valid_events + 2 \
-                and not stopped:
+                and not stopped and periods >= settle + 2:
             problems.append(f"frame {index} not valid with {stored} frames stored")
         previous = position.valid
-    expected = [0, 200, 610, 830]
+    expected = [0, 200, 420, 610, 830]
     if len(onsets) != len(expected) or any(not (start < onset < start + 80) for (onset, _, _), start
                                           in zip(onsets, expected)):
         problems.append(f"onsets {onsets}")
     detail = ", ".join(f"frame {onset} ({span + 1} frames stored, {events} events)" for onset, span, events in onsets)
     return not problems, "; ".join(problems[:3]) or (
-        f"valid after rst_n, a 5-frame stop, a port soft reset and a converter soft reset at {detail}; "
-        f"a stop shorter than EST_TIMEOUT keeps it valid")
+        f"valid after rst_n, a 5-frame stop, a 0.3-frame stop, a port soft reset and a converter soft reset "
+        f"at {detail}")
 
 
 def check_stopped_position():
@@ -830,6 +896,165 @@ def check_stopped_position():
         f"200-frame stop: advance {short_stop[2]:.6f} to {short_stop[1]:.6f} frames a frame, every tap zero from output "
         f"frame {short_stop[0]} after the stop, restarted {short_stop[3]} frames behind the newest; 70,000-frame stop: "
         f"holds {long_stop[1]} frames ahead for {long_stop[0]} frames, never back into the stored frames")
+
+
+# =============================================================================
+# Running positions: late and early frame events, output period change
+# =============================================================================
+
+def frame_stamps(period, count, random, start=2000.0, shifts=()):
+    """Core-cycle stamps of frame events every period cycles.
+
+    shifts holds (event index, cycles) pairs that move that event and all
+    later ones, as a far end that stops its bit clock or cuts a frame does.
+    """
+    times = start + period * np.arange(count)
+    for index, cycles in shifts:
+        times[index:] += cycles
+    return [int(math.floor(time + random.uniform(0.0, 1.0))) + 3 for time in times]
+
+
+def position_rows(estimator, input_stamps, output_stamps, periods=None):
+    """Port 0 at every output frame event.
+
+    Returns one row per output frame: unwrapped position, newest frame,
+    whether the port runs, and the ratio in 2^-32.  A list passed as
+    periods gets the filtered period after each frame event.
+    """
+    timeline = sorted([(stamp, 0) for stamp in input_stamps] + [(stamp, 1) for stamp in output_stamps])
+    rows = []
+    for stamp, kind in timeline:
+        if kind == 0:
+            estimator.input_event(0, stamp)
+            if periods is not None:
+                periods.append(estimator.input_period[0])
+            continue
+        estimator.output_event(stamp)
+        period = estimator.input_period[0]
+        ratio = None if period is None else (estimator.output_period << 32) // period
+        rows.append((estimator.position[0], estimator.input_events[0],
+                     not estimator.stopped(0, stamp), ratio))
+    return rows
+
+
+def position_faults(rows, first):
+    """Lag violations and backward steps of the running port from row first on.
+
+    Returns the counts, the highest frame relative to the newest and the
+    largest backward step in frames.
+    """
+    lag = back = 0
+    highest = -(1 << 16)
+    largest_back = 0.0
+    for index in range(first, len(rows)):
+        position, newest, running = rows[index][:3]
+        if not running:
+            continue
+        highest = max(highest, (position >> 32) - newest)
+        lag += (position >> 32) > newest - 2
+        previous = rows[index - 1]
+        if previous[2] and position < previous[0]:
+            back += 1
+            largest_back = max(largest_back, (previous[0] - position) / 2.0 ** 32)
+    return lag, back, highest, largest_back
+
+
+def check_late_frame_event():
+    """A frame event 0.2 to 0.5 frame overdue, below EST_TIMEOUT, keeps the lag and never steps back.
+
+    The far end stops its bit clock within a frame and starts it again, so
+    every later frame event moves by the delay.  Also a delay of 1.24 frames
+    with EST_TIMEOUT at 2,692 cycles.
+    """
+    random = np.random.default_rng(31)
+    output_period = model.CORE_HZ / model.FRAME_HZ
+    cases = [(1800, late) for late in (0.2, 0.3, 0.4, 0.5)] + [(2692, 1.24)]
+    problems = []
+    highest = -(1 << 16)
+    for timeout, late in cases:
+        for offset_ppm in (-300.0, 0.0, 300.0):
+            for phase in (0.1, 0.45, 0.8):
+                period = output_period / (1.0 + offset_ppm * 1e-6)
+                inputs = frame_stamps(period, 640, random, shifts=[(400, late * period)])
+                outputs = frame_stamps(output_period, 600, random, start=2000.0 + phase * period)
+                rows = position_rows(model.RateEstimator(ports=1, timeout=timeout), inputs, outputs)
+                lag, back, top, step = position_faults(rows, 100)
+                highest = max(highest, top)
+                if lag or back:
+                    problems.append(f"{late} frame late at {offset_ppm:+.0f} ppm, phase {phase}: "
+                                    f"{lag} lag violations (frame newest {top:+d}), {back} backward steps "
+                                    f"(up to {step:.3f} frame)")
+    runs = len(cases) * 9
+    return not problems, f"{len(problems)} of {runs} runs: " + "; ".join(problems[:2]) if problems else (
+        f"{runs} runs, 0.2 to 0.5 frame late below EST_TIMEOUT 1,800 and 1.24 frame late below "
+        f"2,692: the position is at least {-highest} frames behind the newest and never moves back")
+
+
+def check_early_frame_sync():
+    """A frame cut short, its slot 0 entry 155 cycles after the one before, leaves the ratio alone.
+
+    The filtered period must stand until the next frame event, and the
+    ratio move by at most two core cycles of the period.  The position
+    keeps its lag and never moves back.
+    """
+    random = np.random.default_rng(32)
+    output_period = model.CORE_HZ / model.FRAME_HZ
+    problems = []
+    largest = 0.0
+    for offset_ppm in (-300.0, 0.0, 300.0):
+        for phase in (0.1, 0.45, 0.8):
+            period = output_period / (1.0 + offset_ppm * 1e-6)
+            cut = 400
+            inputs = frame_stamps(period, 640, random, shifts=[(cut, 155.0 - period)])
+            outputs = frame_stamps(output_period, 600, random, start=2000.0 + phase * period)
+            periods = []
+            rows = position_rows(model.RateEstimator(ports=1), inputs, outputs, periods)
+            before = max(index for index, row in enumerate(rows) if row[1] <= cut)
+            reference = rows[before][3]
+            held = periods[cut] == periods[cut - 1]
+            change = max(abs(row[3] / reference - 1.0) * 1e6 for row in rows[before + 1:])
+            largest = max(largest, change)
+            lag, back, top, step = position_faults(rows, 100)
+            if not held or change > 2e6 / period or lag or back:
+                problems.append(f"{offset_ppm:+.0f} ppm, phase {phase}: ratio moves {change:.0f} ppm, "
+                                f"period {'held' if held else 'changed'} before the next event, "
+                                f"{lag} lag violations, {back} backward steps")
+    return not problems, f"{len(problems)} of 9 runs: " + "; ".join(problems[:2]) if problems else (
+        f"9 runs: period held until the next frame event, ratio within {largest:.0f} ppm of its value before; "
+        f"lag kept, no backward step")
+
+
+def check_output_period_change():
+    """The output frame period halves while converting: no backward step and no lag violation.
+
+    Ports at 48 and 96 kHz within +/-400 ppm, output frames from 48 to
+    96 kHz as the divider goes from 1 to 0, EST_TIMEOUT 3,594 and
+    EST_TOLERANCE 644.  The first positions after the change run ahead of
+    their targets, by a whole frame for the 96 kHz ports.
+    """
+    random = np.random.default_rng(33)
+    slow = 2.0 * model.CORE_HZ / model.FRAME_HZ
+    change = 300
+    problems = []
+    worst = 0.0
+    for frames_per_output in (1, 2):
+        for offset_ppm in (-400.0, 0.0, 400.0):
+            for phase in (0.1, 0.45, 0.8):
+                period = slow / frames_per_output / (1.0 + offset_ppm * 1e-6)
+                inputs = frame_stamps(period, 420 * frames_per_output, random)
+                outputs = frame_stamps(slow, change, random, start=2000.0 + phase * period)
+                outputs += frame_stamps(slow / 2, 220, random, start=2000.0 + phase * period + change * slow)
+                rows = position_rows(model.RateEstimator(ports=1, timeout=3594, tolerance=644), inputs, outputs)
+                lag, back, top, step = position_faults(rows, 100)
+                expected = frames_per_output / 2.0 * (1.0 + offset_ppm * 1e-6)
+                worst = max(worst, abs(rows[change + 20][3] / 2.0 ** 32 / expected - 1.0) * 1e6)
+                if lag or back:
+                    problems.append(f"{48 * frames_per_output} kHz at {offset_ppm:+.0f} ppm, phase {phase}: "
+                                    f"{lag} lag violations (frame newest {top:+d}), {back} backward steps "
+                                    f"(up to {step:.3f} frame)")
+    return not problems, f"{len(problems)} of 18 runs: " + "; ".join(problems[:2]) if problems else (
+        f"18 runs: lag kept and no backward step, ratio within {worst:.0f} ppm of its new value "
+        f"20 frames after the change")
 
 
 # =============================================================================
@@ -959,6 +1184,7 @@ CHECKS = [
     check_stopped_port,
     check_window_wrap,
     check_stale_history,
+    check_soft_reset_window,
     check_crossfade_endpoints,
     check_crossfade_sequence,
     check_router_frame,
@@ -968,6 +1194,9 @@ CHECKS = [
     check_estimator_loss,
     check_estimator_validity,
     check_stopped_position,
+    check_late_frame_event,
+    check_early_frame_sync,
+    check_output_period_change,
     check_pll_reset,
     check_pll_validity,
     check_pll_lock_and_switch,
