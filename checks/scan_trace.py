@@ -160,7 +160,9 @@ class Netlist:
     def clock_edge(self, net, depth=0):
         """0 for a rising, 1 for a falling edge of the clk_core pad, None if
         the clock does not come from that pad. At a multiplexer the input
-        that reaches the pad is taken, which is the one test mode selects."""
+        that reaches the pad is taken, which is the one test mode selects,
+        and so at an OR of gated clocks, whose other gate test mode holds
+        off."""
         if net in self.clocks:
             return self.clocks[net]
         self.clocks[net] = None
@@ -173,8 +175,9 @@ class Netlist:
             elif re.match(r"sg13g2_s?lgcp", cell):
                 upstream = self.clock_edge(self.pin(name, "CLK"), depth + 1)
                 edge = None if upstream is None else upstream ^ inverted
-            elif cell.startswith("sg13g2_mux2"):
-                edges = {self.clock_edge(self.pin(name, pin), depth + 1) for pin in ("A0", "A1")} - {None}
+            elif cell.startswith("sg13g2_mux2") or cell.startswith("sg13g2_or2"):
+                inputs = ("A0", "A1") if cell.startswith("sg13g2_mux2") else ("A", "B")
+                edges = {self.clock_edge(self.pin(name, pin), depth + 1) for pin in inputs} - {None}
                 if len(edges) == 1:
                     edge = edges.pop() ^ inverted
         self.clocks[net] = edge
