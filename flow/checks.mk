@@ -6,7 +6,7 @@ CHECK_DIR    := $(BUILD)/checks
 PNR_DIR      ?= $(BUILD)/pnr
 SCAN_NETLIST ?= $(PNR_DIR)/3_place.v
 
-.PHONY: xprop xprop-selftest scan-shift scan-shift-selftest
+.PHONY: xprop xprop-selftest scan-shift scan-shift-selftest clock-switch
 
 # ----------------------------------------------------------------------------
 # Unknown values after reset
@@ -28,6 +28,13 @@ xprop-selftest:
 	  echo "xprop-selftest: the check did not fail without a reset (exit $$status)"; \
 	  exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Transmit bit clock across divider changes
+# ----------------------------------------------------------------------------
+
+clock-switch:
+	CLOCK_SWITCH_DIR=$(CHECK_DIR)/clock_switch checks/clock_switch.sh
 
 # ----------------------------------------------------------------------------
 # Scan shift

@@ -28,13 +28,13 @@ signoff-run: $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final.odb $(SYNTH_DIR)/hearthst
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 # Scan shift on the final netlist, four-state reset, layout, current
-# density and AVDD drop on sign-off's supply currents, and the loop latency
-# at the DCO pins
+# density and AVDD drop on sign-off's supply currents, the loop latency
+# at the DCO pins and the transmit bit clock switch
 # Each check runs whatever the others gave, since a listed miss in one (the
 # layout check's utilization) stopped the rest on the fourth pass
 OWN_CHECKS := xprop xprop-selftest check-layout check-floorplan-selftest \
               ir-em-check ir-em-selftest fill-check-selftest \
-              loop-latency loop-latency-selftest
+              loop-latency loop-latency-selftest clock-switch
 
 own-checks: $(PNR_DIR)/6_final.odb
 	@status=0; \
