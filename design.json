@@ -56,7 +56,12 @@
       "+test=ring",
       "+test=resets",
       "+test=slot_break",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=late_frame",
+      "+test=early_sync",
+      "+test=divider_change",
+      "+test=tx_reset",
+      "+test=rx_reset_window"
     ]
   },
   "spec": "doc/plan.rst",
