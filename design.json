@@ -57,11 +57,7 @@
       "+test=resets",
       "+test=slot_break",
       "+test=test_mode",
-      "+test=late_frame",
-      "+test=early_sync",
-      "+test=divider_change",
-      "+test=tx_reset",
-      "+test=rx_reset_window"
+      "+test=lag_resets"
     ]
   },
   "spec": "doc/plan.rst",
