@@ -57,7 +57,8 @@
       "+test=ring",
       "+test=resets",
       "+test=slot_break",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=lag_resets"
     ]
   },
   "spec": "doc/plan.rst",
