@@ -14,6 +14,8 @@ comes from the review of a later architecture change, the move of a
 coefficient macro out of row B, whose failing case is a placement trial.
 Rows A2 and A3 come from the review of two pipeline changes made for
 timing closure, whose failing cases are timing reports of routed chips.
+Rows A4 to A7 are faults at the chip's pins found on the frozen RTL, whose
+failing cases are bench runs, and their mends in one RTL change.
 Bench runs are named test=NAME, and flow runs by the check that covers
 them.
 Table 1 gives the findings.
@@ -243,3 +245,58 @@ Table 1 gives the findings.
        unchanged.
      - test=workload (sine fit of every slot), test=tag_wrap (taps with a
        stale tag read as zero), test=fade, sign-off slack
+   * - A4
+     - A running port's published position was formed one output frame
+       ahead from the previous target, its ratio and a 1/16 correction,
+       with nothing to bound it by the frames that had arrived. A frame
+       event 1,271 cycles old against a period of 1,197 gave the target
+       368.06 while frame 369 was the newest, one frame behind. An early
+       frame sync loaded a 155-cycle period into the filter, the ratio
+       became 7.73 and the position ran six frames ahead, then stepped
+       back. A divider change from 1 to 0 left the position 0.38 to 0.48
+       frame ahead of its target, one frame behind the newest.
+     - serious
+     - The frame fraction of the target is held below one frame, and the
+       target lags 1/64 frame more. A period more than 64 cycles off the
+       filter is dropped and restarts the filter's count, so the ratio
+       never takes it. A running port's new position may move into the
+       frame of the next frame event but no further, and is held at
+       publication until that event has arrived. A tracking port ahead of
+       its target is slowed and never stepped back.
+     - test=late_frame, test=early_sync, test=divider_change, test=fade
+       (stopped primaries keep their tone), test=ratio
+   * - A5
+     - A transmit soft reset was taken only at bit 8 of a slot and used
+       only at the next load, so ``tx_data`` carried the rest of the slot
+       under way, 20 bits and 0.9 us after the synchronizer in one case.
+     - moderate
+     - The synchronized reset holds the serializers' output bit low from
+       the first falling bit clock edge after it, and to the next load
+       edge, so a release in mid-slot sends no remainder.
+     - test=tx_reset
+   * - A6
+     - A receive soft reset held the window restart for its whole length,
+       so a slot 0 entry still in the FIFO from before it, stored during
+       the reset, opened a window of one frame. Every tap of the port read
+       0 from the next read, and its slots' fades began with a step.
+     - serious
+     - The restart is armed at the release. Entries drained during the
+       reset extend the old window. An assertion in the crossbar checks
+       that no entry of the port waits at the release, since the receive
+       side stops writing within three bit clocks and the release comes a
+       ring packet later at the earliest.
+     - test=rx_reset_window, test=resets, test=fade
+   * - A7
+     - At a divider change the bit clock mux passed one MCLK rising edge
+       and then switched to the gated divided clock, which was low, so
+       ``tx_bclk`` and the falling-edge tree carried a pulse as short as
+       the select path. The constraints held the switch by case analysis,
+       so no mode timed it.
+     - serious
+     - MCLK and the divided clock each pass their own latch gate into an
+       OR. One side is gated on only after the other is off, and both
+       enables launch on the falling MCLK edge, away from the edge that
+       moves either gated clock. The functional mode times both gates'
+       enables, the divided one against a divided clock at divide by 2.
+     - clock switch simulation with the kit's cell models
+       (``make clock-switch``), sign-off timing in func

@@ -232,8 +232,8 @@ write to CONTROL is refused while it is in reset. The frame in which the
 change lands is not specified, and every following frame is whole. A change
 of the divider switches the bit clock without a short pulse. The running
 clock is gated off on its own clock before the other is gated on, so the
-bit clock stays low for one to four MCLK periods at the switch and every
-pulse lasts at least half an MCLK period.
+bit clock stays low for 1.5 to 5 MCLK periods at the switch and every pulse
+lasts at least half an MCLK period.
 
 
 5 Register Ring
@@ -563,13 +563,15 @@ and the rounds of that frame start from them.
 While port n runs, the estimator keeps I_n at least two frames behind the
 newest frame stored for it, so every frame that a round reads has all eight
 slots stored, and its position never moves back, though it may stand still
-while the port's next frame event is overdue. The position follows a target
-two frames behind the last frame event of the port, plus the time since
-that event divided by the filtered period of the port, and this frame
-fraction is held below one frame. A position that needs a frame event which
-has not arrived by the output frame event that publishes it is held at the
-previous position instead. A running port's position moves back only when
-it is placed afresh after a stop.
+while the port's next frame event is overdue. Each position is formed after
+the output frame event before the one that publishes it. It follows a
+target that lags the last frame event of the port by 2 + 1/64 frames, plus
+the time since that event over the filtered period of the port, a frame
+fraction that is held below one frame. The position may move into the
+frame of the next frame event but no further, and it is held at the
+previous position at its publication if that event has not arrived by
+then. A running port's position moves back only when it is placed afresh
+after a stop.
 
 A port that has had no frame event for EST_TIMEOUT core cycles, or is in
 soft reset, is stopped. At each output frame its position advances by its
