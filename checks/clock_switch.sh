@@ -31,6 +31,12 @@ done
 RTL=$("$PYTHON" -c "import json; print('\n'.join(json.load(open('design.json'))['files']))") \
   || cannot_run "design.json cannot be read"
 
+# RTL files that the selftest replaces by a faulty copy (CLOCK_SWITCH_REPLACE,
+# a list of FILE=COPY)
+for pair in ${CLOCK_SWITCH_REPLACE:-}; do
+  RTL=$(echo "$RTL" | sed "s|^${pair%%=*}\$|${pair#*=}|")
+done
+
 MODELS=(
   "$KIT/sg13g2_stdcell/verilog/sg13g2_udp.v"
   "$KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v"

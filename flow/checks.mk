@@ -6,7 +6,7 @@ CHECK_DIR    := $(BUILD)/checks
 PNR_DIR      ?= $(BUILD)/pnr
 SCAN_NETLIST ?= $(PNR_DIR)/3_place.v
 
-.PHONY: xprop xprop-selftest scan-shift scan-shift-selftest clock-switch
+.PHONY: xprop xprop-selftest scan-shift scan-shift-selftest clock-switch clock-switch-selftest
 
 # ----------------------------------------------------------------------------
 # Unknown values after reset
@@ -35,6 +35,23 @@ xprop-selftest:
 
 clock-switch:
 	CLOCK_SWITCH_DIR=$(CHECK_DIR)/clock_switch checks/clock_switch.sh
+
+# The check must fail on a copy that switches MCLK by an AND gate on its
+# own rising edge
+clock-switch-selftest:
+	@mkdir -p $(CHECK_DIR)/clock_switch_selftest
+	@$(PYTHON) tests/cases/clock_switch_fault.py rtl/tx_clock.sv $(CHECK_DIR)/clock_switch_selftest/tx_clock.sv
+	@CLOCK_SWITCH_DIR=$(CHECK_DIR)/clock_switch_selftest \
+	  CLOCK_SWITCH_REPLACE=rtl/tx_clock.sv=$(CHECK_DIR)/clock_switch_selftest/tx_clock.sv \
+	  checks/clock_switch.sh > $(CHECK_DIR)/clock_switch_selftest/check.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^CLOCK SWITCH FAIL" $(CHECK_DIR)/clock_switch_selftest/check.log; then \
+	  echo "clock-switch-selftest: the check failed on MCLK switched on its own edge, as it must"; \
+	else \
+	  tail -5 $(CHECK_DIR)/clock_switch_selftest/check.log; \
+	  echo "clock-switch-selftest: the check did not fail on the faulty copy (exit $$status)"; \
+	  exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Scan shift

@@ -34,7 +34,7 @@ signoff-run: $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final.odb $(SYNTH_DIR)/hearthst
 # layout check's utilization) stopped the rest on the fourth pass
 OWN_CHECKS := xprop xprop-selftest check-layout check-floorplan-selftest \
               ir-em-check ir-em-selftest fill-check-selftest \
-              loop-latency loop-latency-selftest clock-switch
+              loop-latency loop-latency-selftest clock-switch clock-switch-selftest
 
 own-checks: $(PNR_DIR)/6_final.odb
 	@status=0; \
