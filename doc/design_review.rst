@@ -80,7 +80,7 @@ Table 1 gives the findings.
        resets to 1,050 ppm, so ports within ±1,000 ppm are converted and
        port 1 at −1,100 ppm is still lost. The integrator resets to 2^23
        and strobes once, and the strobe is held low in test mode.
-       ``status_alarm`` is set while no reference is valid.
+       ``status_alarm`` is set while no reference in PLL_PRIORITY is valid.
      - test=pll_switch, test=pll_lock
    * - R6
      - The bit clock of port 1 stops while its position keeps advancing.

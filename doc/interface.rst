@@ -85,7 +85,7 @@ lists it from west to east.
    12    ``IOVDD``               supply     ``sg13g2_IOPadIOVdd``      I/O supply
    13    ``status_lock``         out        ``sg13g2_IOPadOut16mA``    PLL locked, STATUS[9]
    14    ``status_holdover``     out        ``sg13g2_IOPadOut16mA``    PLL in holdover, STATUS[10]
-   15    ``status_alarm``        out        ``sg13g2_IOPadOut16mA``    no reference valid for the PLL, STATUS[11]
+   15    ``status_alarm``        out        ``sg13g2_IOPadOut16mA``    no reference in PLL_PRIORITY valid, STATUS[11]
    ====  ======================  =========  =========================  ==============================================
 
 2.3 East side
@@ -851,7 +851,8 @@ or resource, and says where the order is free.
        frame has left the window, so a tap never returns a sample of
        another frame.
    * - ring write to a domain in soft reset
-     - Refused, err 1, ERROR[0].
+     - Refused, err 1, ERROR[0], or ERROR[2] alone for a write that Table 8
+       refuses with ERROR[2].
    * - coefficient write with run set
      - Refused, err 1, ERROR[1].
    * - coefficient write with run set and the converter in reset

@@ -659,7 +659,9 @@ synthesis.
    Utilization of the final layout                   52%                   58.3%                                       second full pass
    ================================================  ====================  ==========================================  ======================
 
-The RTL was frozen at commit 0dadeb6, and the first full pass kept the
+The RTL was frozen at commit 0dadeb6. It changed at commit 6020ea5 for
+timing closure (design review rows A2 and A3) and at commit 31f2144 for
+four faults at the chip's pins (rows A4 to A7). The first full pass kept the
 core that the floorplan sizes from its netlist: 1,821.6 um on a 2,542 um
 die. Counted as this section counts it, utilization is 52.0% at the
 floorplan and 58.4% on the final layout, since the clock trees, timing
