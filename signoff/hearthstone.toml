@@ -147,6 +147,24 @@ modes     = ["shift"]
 output_ns = [0.0, 16.0]
 
 # ----------------------------------------------------------------------------
+# Transmit clocking
+# ----------------------------------------------------------------------------
+# The divided bit clock is timed only at the gate of the clock switch, at
+# divide by 2, so its period is twice MCLK's and its margins are MCLK's
+[[timing.clock]]
+name           = "tx_divided"
+modes          = ["func"]
+period_ns      = 80.0
+uncertainty_ns = [0.05, 1.2]
+
+# The transmit port registers take the bit clock behind the clock switch,
+# from the tree that also feeds the forwarded tx_bclk pads, and their
+# outputs are timed against each port's forwarded clock, not against MCLK
+[[timing.offset]]
+name   = ["u_core.u_tx*.shift_q[31]*", "u_core.u_tx*.fsync_q*"]
+reason = "transmit port registers clocked from the forwarded bit clock's tree behind the clock switch; tx_data and tx_fsync budgets count from each port's forwarded tx_bclk at its pad"
+
+# ----------------------------------------------------------------------------
 # Output pads beyond their Liberty limits
 # ----------------------------------------------------------------------------
 [[timing.macro_pin]]
