@@ -111,3 +111,44 @@ command's description and run with ``tb/run_bench.sh`` and
 checks (run record Release 1.1), reports mutant 18 caught by
 ``test=test_mode`` and mutant 109 by ``test=pll_lock``: 28 of 30 (93.3%)
 and 16 of 20 (80%), with the other six of Table 1 surviving as listed.
+
+4 After the Converter Mends
+===========================
+
+The mutants are drawn from the RTL's lines, so the mended RTL of commit
+31f2144 gives a new set. The command's check in CI on that commit caught
+27 of 30 of the whole design (90%) and 17 of 20 of the control logic
+(85%), one more proved equivalent. Table 2 maps the six survivors to those
+of Table 1.
+
+.. list-table:: Table 2. Surviving mutants at commit 31f2144
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 17 (all)
+     - ``rtl/reset_sync.sv``: ``u_rst_rx2.stage2_q`` without reset
+     - as mutant 16 of Table 1
+   * - 92 (control)
+     - ``rtl/reset_sync.sv``: ``u_rst_rx1.stage2_q`` stuck at 1
+     - as mutant 93 of Table 1
+   * - 27 (all)
+     - ``rtl/route_fade.sv``: ``state_q == UPDATE`` stuck at 1 in the
+       logic of ``fade_update_q``
+     - as mutant 25 of Table 1
+   * - 100 (control)
+     - ``rtl/route_fade.sv``: ``swept_q`` never set
+     - as mutant 101 of Table 1
+   * - 107 (control)
+     - ``rtl/conv_scheduler.sv``: a frame event during a running frame is
+       never queued
+     - as mutant 107 of Table 1
+   * - 25 (all)
+     - ``rtl/rate_estimator.sv``: bit 16 of ``divisor_q`` forced to 0
+       while a converter soft reset is held, the branch in which the
+       estimator's datapath registers hold their values
+     - equivalent at the pins: the engine is idle through the reset and
+       loads ``divisor_q`` in its first state after the next output frame
+       event, before the divider, the period window or any position reads
+       it

@@ -200,3 +200,13 @@ standard-cell area without filler.
      - 0 (DRC and LVS pass)
      - 837,429 (54.9% of the core)
      - Release 1.2
+   * - converter mends run (clean clone of 31f2144, build folder begun empty, moved to 2f7dfbf before sign-off), ``make signoff``
+     - 31f2144 (RTL and flow), 18896fb (sign-off configuration)
+     - synthesis to GDS and the own checks; first sign-off failed clocks (port skew 1.758 ns) and sdc (``tx_divided``), then ran in two parts (run record Converter Mends, section 3)
+     - +0.282 (flow, slow corner, after the ECO); −1.091 routed
+     - 0
+     - +0.053 (flow)
+     - 0
+     - see the run record
+     - 845,530 (55.1% of the core)
+     - Converter Mends

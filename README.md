@@ -11,6 +11,19 @@ and is implemented flat as one level.
 
 ![Routed chip](runs/layout.png)
 
+The RTL has since been changed at commit 31f2144 for four faults at the
+pins (design review rows A4 to A7), and the chip was laid out again. That
+layout is not signed off, and the table below stays that of release 1.2.
+The new layout (run record Converter Mends, picture
+`runs/layout_mends.png`) meets setup with +0.282 ns and hold with
++0.053 ns in the flow's last ECO, against +0.068 and +0.055 ns for release
+1.2. Its first sign-off run failed port skew and the divided clock's
+entry, which configuration mended. Every other check that reported
+passed, and the rest ran in two parts, every check but DRC and DRC alone
+(run record Converter Mends, section 3). Its standard cells take 845,530
+um2, 55.1% of the core, so the layout check fails, as `signoff/pending`
+lists, against release 1.2's 54.9%.
+
 The table gives the specification's targets against the measured
 figures of release 1.2, described in the run record Release 1.2. Its
 first run built the chip by `make signoff` from synthesis to GDS in a
@@ -68,10 +81,16 @@ the clock trees (buf_8 above buf_4 leaves, 300 um apart: 41,880 to
 21,664 um2), from buffering long wires for timing rather than at every
 250 um, from timing-driven placement, from keeping each lane's
 coefficient write registers beside its own macro, and from wider tie
-merging (run record Release 1.2). `signoff/pending` is empty.
+merging (run record Release 1.2). The layout of the converter mends reads
+55.1%, which `signoff/pending` lists.
 
-The RTL was frozen at commit 0dadeb6 and changed once since, at commit
-6020ea5, for timing closure: the register file's read data takes two
+The RTL was frozen at commit 0dadeb6 and changed twice since. Commit
+31f2144 mends four faults at the pins (design review rows A4 to A7, run
+record Converter Mends): the estimator keeps a running port's position
+two frames behind its newest frame and never moves it back, a transmit
+soft reset cuts the slot under way, a receive soft reset opens the new
+history window only after its release, and the bit clock switches
+without a short pulse. Commit 6020ea5 changed it for timing closure: the register file's read data takes two
 cycles (`u_core.u_regs.addr_q` to `u_core.u_regs.ack_rdata_q` −1.94 ns in
 the second pass's sign-off), the crossbar checks tags as the words enter
 the banks' far registers (`u_core.u_xbar.tag_pipe_q` to
@@ -172,8 +191,9 @@ selftest, the bench with coverage and mutants through `signoff run signoff/heart
 lock,design,bench,coverage,mutants`, and side by side the flow from
 synthesis through placement, the floorplan check and its selftest, the
 scan shift simulation and its selftest, the four-state reset check and
-its selftest, the current-density check's selftest, and `signoff run
---early` on the placed database. `.ci/run` installs what it needs and
+its selftest, the current-density check's selftest, the transmit clock
+switch simulation and its selftest, and `signoff run --early` on the
+placed database. `.ci/run` installs what it needs and
 calls it.
 
     make signoff
@@ -185,7 +205,8 @@ the final layout: the scan shift simulation through every chain of the
 final netlist, the four-state reset simulation, the layout check (square
 die, utilization as the plan counts it, DCO halo, macros, pads, layers,
 chains) and the current-density and AVDD-drop check on the sign-off's
-supply currents, and the loop latency at the DCO pins, each with its
+supply currents, the loop latency at the DCO pins, and the transmit
+clock switch simulation with the kit's cell models, each with its
 selftest, and last `make views`. A whole
 sign-off run takes about two hours, most of it in DRC.
 
