@@ -169,3 +169,16 @@ the layout check:
 - The bench's twelve runs take 42 to 49 s, against the sign-off
   command's advice of 40 s.
 - The bit clock's gate stands 745 um from its OR (section 2).
+
+6 Outcome of the Two Parts
+==========================
+
+Every check but DRC (``--only``, 18896fb's configuration, ``--record``):
+SIGNOFF PARTIAL, 28 passed (frozen, rebuilt, levels, faults and record
+N/A), DRC not run. Setup +0.2816 ns and hold +0.0529 ns, power
+85.30 mW, 43,362 synthesized cells, 845,530 um2 of cells; runs/signoff.csv
+holds its figures. Mutant survivors 17, 27, 92, 100 and 107; mutant 25 of
+Table 2 of the run record Mutant Survivors was caught in this run. DRC
+alone had not ended when the session stopped, so DRC on this layout is
+unchecked. A CI dry run of commit 47355e2 in a clean clone with an empty
+HOME ended CI PASS.
