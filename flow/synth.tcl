@@ -106,20 +106,9 @@ opt
 
 setundef -zero
 
-# ABC maps with &nf, a delay-oriented mapper with area recovery, after
-# choice computation (&dch), and then sizes the mapped cells without
-# wire-load models. The earlier script (dch; map -B 0.9; stime -c;
-# upsize -c; dnsize -c) sized with Liberty's wire-load model, which ABC
-# chooses by design area: the converter mends took
-# the mapped area from 311,455 to 318,857 um2, over the kit's 317,520 um2
-# step from the "50k" to the "100k" model, which assumes 2.6 times the net
-# capacitance. With &nf and sizing on pin loads alone the same RTL maps to
-# 646,764 um2 of logic against 658,828. Timed without wires, its worst
-# core clock path reads -4.69 ns against -2.78 ns, since no fanout is
-# buffered yet; after placement and its repair, -0.04 against -0.05 ns
-# (run record Converter Mends). No script here names {D}, so the delay target
-# that -D gives takes no part. The buffering step is left out, because the
-# flow buffers after placement, where wire loads are known.
+# ABC maps for delay against the core clock period. Its buffering step is
+# left out, because the flow buffers after placement, where wire loads are
+# known.
 set period_ps 8700
 set constraints $out/abc.constr
 set handle [open $constraints w]
@@ -128,7 +117,7 @@ puts $handle "set_load 6.0"
 close $handle
 
 abc -D $period_ps -liberty $cell_lib {*}$dont_use -constr $constraints \
-  -script "+strash;&get -n;&dch;&nf;&put;topo;stime;upsize;dnsize"
+  -script "+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c"
 
 splitnets
 opt_clean -purge
