@@ -11,8 +11,9 @@
 # the converter mends layout the ECO rounds left +0.282 ns of setup and
 # 845,351 um2 of standard cells, over the layout check's 842,319 um2
 # (52% +/- 3 of the core); power recovery resized 770 cells and took
-# 3,524 um2 off, at +0.142 ns on the placement estimate of the resized
-# nets (run record Converter Mends).
+# 3,524 um2 off in a trial on that layout, at +0.142 ns on the placement
+# estimate of the resized nets (run record Converter Mends).
+#
 # The ECO rounds size up the driver of such a pin, or give a gate a buffer
 # of its own beside it. Where the driver already is the largest buffer, the
 # slew at the far end of its wire stays over the limit: the release 1.2
