@@ -147,8 +147,14 @@ proc cell_area {} {
 
 set area_before [cell_area]
 repair_timing -recover_power 100
+# Design repair may stop on routes read back from the guides (RSZ-0074,
+# as rebuffering does in eco.tcl); what it did until then stands, and the
+# pins that it left over a limit are found below from the same parasitics.
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 10 -cap_margin 10
+if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
+  puts "eco_pins: design repair stopped: $message"
+  lappend summary "design repair stopped: $message"
+}
 set_case_analysis 0 [get_ports test_mode]
 set area_after [cell_area]
 set resized 0

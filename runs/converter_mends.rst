@@ -141,7 +141,7 @@ passed (25 and 22 items).
 A whole sign-off takes about two hours, most of it in DRC, and did not fit
 in the time left. It ran in two parts on the same final database, with
 the configuration of commit 18896fb: every check but DRC, and DRC alone.
-Section 4 gives their outcome.
+Section 5 gives their outcome.
 
 4 Own Checks
 ============
@@ -161,16 +161,7 @@ the layout check:
   ``tx_bclk`` bit and on ``bclk``, and its selftest fails on a copy that
   switches MCLK by an AND gate on its own edge.
 
-5 Not Checked or Open
-=====================
-
-- No single sign-off run of the final commit has covered every check.
-- Utilization 55.1% against 55.0%.
-- The bench's twelve runs take 42 to 49 s, against the sign-off
-  command's advice of 40 s.
-- The bit clock's gate stands 745 um from its OR (section 2).
-
-6 Outcome of the Two Parts
+5 Outcome of the Two Parts
 ==========================
 
 Every check but DRC (``--only``, 18896fb's configuration, ``--record``):
@@ -179,6 +170,142 @@ N/A), DRC not run. Setup +0.2816 ns and hold +0.0529 ns, power
 85.30 mW, 43,362 synthesized cells, 845,530 um2 of cells; runs/signoff.csv
 holds its figures. Mutant survivors 17, 27, 92, 100 and 107; mutant 25 of
 Table 2 of the run record Mutant Survivors was caught in this run. DRC
-alone had not ended when the session stopped, so DRC on this layout is
-unchecked. A CI dry run of commit 47355e2 in a clean clone with an empty
+alone ended PASS (3 of 3 items, 5,376 s), after the first version of this
+record had called it unchecked. A CI dry run of commit 47355e2 in a clean clone with an empty
 HOME ended CI PASS.
+
+6 A Second Layout, Not Kept
+===========================
+
+Two flow changes were tried for the open items of section 2 and the chip
+was laid out again from an empty build folder. Neither change is in the
+flow now: the layout missed setup, and its cell area ended above the
+first layout's.
+
+6.1 The Bit Clock's OR
+----------------------
+
+The placer puts the OR beside its two gates (11 and 13 um). The tree
+builder then moved it, as the root driver of ``tx_bclk``, to the middle of
+the bit clock's sinks. Held in place during the tree stage, as the MCLK
+mux is held (commit 99c9dbd), it stayed 11.0 and 12.9 um from its gates,
+and the mean ``tx_bclk`` arrival at the slow corner after the tree fell
+from 5.031 to 4.821 ns. This change has no closed layout and is left for
+the next one.
+
+6.2 Synthesis
+-------------
+
+ABC's mapped area before sizing grew from 311,455 um2 (release 1.2) to
+318,857 um2, across the kit's step at 317,520 um2 from the ``50k`` to the
+``100k`` wire-load model, which ABC chooses by area and which assumes
+101.9 fF a net on average against 38.9 fF on release 1.2's RTL. The
+script sizes with these models (``stime -c``, ``upsize -c``, ``dnsize
+-c``). Table 3 gives syntheses of commit 31f2144's RTL, each timed on the
+synthesized netlist without wires in ``func`` at the slow corner,
+register to register in ``clk_core``. Those slacks are pessimistic,
+because no fanout is buffered yet: the worst path, the estimator's new
+limit select in ``ENGINE_NEXT_HIGH``, spends 5.7 of its 10.9 ns on three
+unbuffered nets of fanout 99, 55 and 55.
+
+.. list-table:: Table 3. Synthesis trials on the mended RTL
+   :header-rows: 1
+
+   * - ABC script
+     - Logic (um2)
+     - Worst slack (ns)
+     - Endpoints under 0 ns
+   * - ``dch; map -B 0.9; stime -c; upsize -c; dnsize -c`` (the flow's)
+     - 658,828
+     - −2.78
+     - 229
+   * - the same, sizing without wire-load models
+     - 657,290
+     - −2.20
+     - 903
+   * - ``&get -n; &dch; &nf; &put; stime; upsize; dnsize``
+     - 646,764
+     - −4.69
+     - 1,087
+   * - the same with ``&nf -p``
+     - 644,476
+     - −4.77
+     - 1,096
+
+``&nf -D 8700`` and ``&nf -D 7500`` gave the same netlist as ``&nf``. A
+rewrite of the estimator's limit test as one sum of the adder's operands
+gave 665,155 um2 with the flow's script and was not kept.
+
+The flow's script and the ``&nf`` script were taken through placement and
+the tree stage at five threads, with the OR held (a run of the second
+script was stopped in placement once these two had given their figures).
+Placement gave 804,436 and 794,988 um2 at −0.05 and −0.04 ns on
+``clk_core``; after the tree's repair the ``&nf`` netlist stood at 823,875
+um2 against 835,419 um2 at that point of the first layout.
+
+6.3 The Layout Run
+------------------
+
+``make signoff THREADS=10 SIGNOFF_CORES=12`` ran in a clean clone of
+commit 8d71560 (``&nf`` and the held OR) with an empty build folder. Table 4
+gives its stages.
+
+.. list-table:: Table 4. Second layout against the first
+   :header-rows: 1
+
+   * - Stage
+     - Second layout
+     - First layout
+   * - placement
+     - 794,988 um2, 53.6%
+     - 804,436 um2, 53.9%
+   * - after the tree stage
+     - 825,557 um2
+     - 836,643 um2
+   * - route stage: global, repaired, routed
+     - −4.083, −1.432, −1.199 ns
+     - −4.123, −0.570, −1.091 ns
+   * - after the route stage
+     - 841,263 um2
+     - 841,018 um2
+   * - ECO rounds 1 and 2
+     - −0.885 then −0.994 ns
+     - +0.283 then +0.282 ns
+   * - after the ECO stage
+     - 846,842 um2
+     - 845,351 um2
+
+Every failing path after the ECO rounds runs from
+``u_core.u_lane0.fraction_q[8]`` to ten bits of ``u_core.u_lane0.h_q``.
+Its cone is about 0.7 ns deeper in the ``&nf`` netlist (synthesized, no
+wires: 6.10 ns to ``h_q`` against 5.40 ns), its logic stands beside the
+coefficient macro 550 um from ``h_q``, and the launch register's leaf is
+0.9 ns later than the capture registers' at the slow corner. The paths
+out of ``h_q`` keep only +0.19 ns, so a later capture clock cannot serve,
+and the earliest tree net within 250 um of the launch register would have
+moved its launch by 0.66 ns. The pin ECO then stopped on a gate output
+over its slew limit (FLW-0090). The run was ended there, the flow went
+back to the first layout's synthesis and tree stage (commit 01e9ea7), and
+the area lost at placement came back in the route stage's repair.
+
+7 Area Recovery on the First Layout
+===================================
+
+The last ECO stage (``flow/eco_pins.tcl``, commit 7a329fd) now runs the
+resizer's power recovery on the routed database before its pin buffers,
+then a design repair for slew and load. A trial on the first layout's
+ECO database resized 770 cells and took its cells from 845,351 to 841,827
+um2, at +0.142 ns of setup and +0.067 ns of hold on the placement estimate
+of the resized nets. The same figures came with setup margins of 0.15 and
+0.3 ns, so the stage gives no margin. ``make signoff THREADS=10
+SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`` then ran in the first layout's
+clone, moved to commit 7a329fd: only the last ECO stage and the stages
+after it ran again, since the inputs of every earlier stage are those of
+the first layout.
+
+RESULTS_PLACEHOLDER
+
+8 Not Checked or Open
+=====================
+
+OPEN_PLACEHOLDER
