@@ -156,16 +156,56 @@ if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
   lappend summary "design repair stopped: $message"
 }
 set_case_analysis 0 [get_ports test_mode]
-set area_after [cell_area]
-set resized 0
-dict for {name state} [cell_state] {
-  if {[dict exists $cells_before $name] && \
-      [lindex [dict get $cells_before $name] 0] ne [lindex $state 0]} {
-    incr resized
+
+# Power recovery does not hold the limits: on the converter mends layout
+# it left 67 pins over a slew or capacitance limit, output pins among
+# them. A resized cell that drives a pin over a limit, or whose own pin is
+# over one, takes its first master back, until no such cell is left.
+proc resized_cells {} {
+  set names {}
+  dict for {name state} [cell_state] {
+    if {[dict exists $::cells_before $name] && \
+        [lindex [dict get $::cells_before $name] 0] ne [lindex $state 0]} {
+      lappend names $name
+    }
   }
+  return $names
 }
+
+set restored 0
+for {set round 0} {$round < 5} {incr round} {
+  set resized_now [resized_cells]
+  set undo {}
+  foreach name [over_limit recovered] {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set cells [list [[$iterm getInst] getName]]
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          lappend cells [[$other getInst] getName]
+        }
+      }
+    }
+    foreach cell $cells {
+      if {$cell in $resized_now && $cell ni $undo} {
+        lappend undo $cell
+      }
+    }
+  }
+  if {[llength $undo] == 0} { break }
+  foreach cell $undo {
+    set inst [$block findInst $cell]
+    $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $cells_before $cell] 0]]
+  }
+  incr restored [llength $undo]
+  puts "eco_pins: round $round: [llength $undo] resized cells take their first master back"
+}
+
+set area_after [cell_area]
+set resized [llength [resized_cells]]
 lappend summary [slack_line "pins recovered"]
-puts [format "eco_pins: area recovery resized %d cells, %.0f to %.0f um2" $resized $area_before $area_after]
+puts [format "eco_pins: area recovery resized %d cells (%d restored), %.0f to %.0f um2" $resized $restored $area_before $area_after]
 
 set violators [over_limit before]
 set slow_clocks [slow_clock_pins]
@@ -373,6 +413,7 @@ foreach line $summary {
   puts $report $line
 }
 puts $report [format "%-24s %d" "cells downsized" $resized]
+puts $report [format "%-24s %d" "downsizes undone" $restored]
 puts $report [format "%-24s %.0f to %.0f um2" "cell area" $area_before $area_after]
 puts $report [format "%-24s %d" "pin buffers" $count]
 puts $report [format "%-24s %d" "clock pin buffers" $clock_count]

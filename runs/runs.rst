@@ -207,6 +207,36 @@ standard-cell area without filler.
      - 0
      - +0.053 (flow)
      - 0
-     - see the run record
+     - DRC run alone: PASS
      - 845,530 (55.1% of the core)
+     - Converter Mends
+   * - converter mends trials: ABC scripts on the mended RTL, and two of them through placement and the tree stage (scratch copies, five threads)
+     - 99c9dbd and scratch changes to ``flow/synth.tcl``
+     - synthesis; placement and the tree stage's repair for the flow's script and ``&nf``
+     - −0.05 and −0.04 (placement, ideal clocks); +0.301 after the tree's repair (``&nf``)
+     - −23.4 and −23.3 (placement)
+     - not judged
+     - 0
+     - n/a
+     - 804,436 and 794,988 (placement); 823,875 after the tree's repair (``&nf``)
+     - Converter Mends
+   * - second converter mends layout (clean clone of 8d71560, build folder begun empty), ``make signoff``
+     - 8d71560
+     - synthesis to the ECO stage; ended when the pin ECO stopped (FLW-0090)
+     - −0.994 (flow, after the ECO rounds); −1.199 routed
+     - −6.5
+     - +0.052 (flow)
+     - 0
+     - not run
+     - 846,842 (after the ECO stage)
+     - Converter Mends
+   * - converter mends area recovery (the first layout's clone moved to the last ECO stage's change), ``make signoff``
+     - RECOVERY_COMMIT
+     - RECOVERY_STAGE
+     - RECOVERY_WNS
+     - RECOVERY_TNS
+     - RECOVERY_HOLD
+     - 0
+     - RECOVERY_DRC
+     - RECOVERY_AREA
      - Converter Mends
