@@ -1,19 +1,9 @@
 # ============================================================================
-# eco_pins.tcl  Last ECO on the routed chip: cells downsized where timing
-#               has room, and a buffer beside each input pin that its wire
-#               leaves over the slew or capacitance limit
+# eco_pins.tcl  Last ECO on the routed chip: a buffer beside each input pin
+#               that its wire leaves over the slew or capacitance limit
 # ============================================================================
 #
 # Reads 5_eco.odb and its extracted parasitics and writes 5_eco_pins.odb.
-#
-# The resizer's power recovery first downsizes cells on paths with setup
-# slack, and a design repair keeps slew and load within their limits. On
-# the converter mends layout the ECO rounds left +0.282 ns of setup and
-# 845,351 um2 of standard cells, over the layout check's 842,319 um2
-# (52% +/- 3 of the core); power recovery resized 770 cells and took
-# 3,524 um2 off in a trial on that layout, at +0.142 ns on the placement
-# estimate of the resized nets (run record Converter Mends).
-#
 # The ECO rounds size up the driver of such a pin, or give a gate a buffer
 # of its own beside it. Where the driver already is the largest buffer, the
 # slew at the far end of its wire stays over the limit: the release 1.2
@@ -123,97 +113,12 @@ proc slow_clock_pins {} {
   return $far
 }
 
-set cells_before [cell_state]
-set nets_before  [net_state]
-
-global_route -start_incremental
-estimate_parasitics -placement
-read_corners $input
-
-# ----------------------------------------------------------------------------
-# Area recovery
-# ----------------------------------------------------------------------------
-
-proc cell_area {} {
-  set area 0.0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isCore]} {
-      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
-    }
-  }
-  return [expr {$area / ($::dbu * $::dbu)}]
-}
-
-set area_before [cell_area]
-repair_timing -recover_power 100
-# Design repair may stop on routes read back from the guides (RSZ-0074,
-# as rebuffering does in eco.tcl); what it did until then stands, and the
-# pins that it left over a limit are found below from the same parasitics.
-unset_case_analysis [get_ports test_mode]
-if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
-  puts "eco_pins: design repair stopped: $message"
-  lappend summary "design repair stopped: $message"
-}
-set_case_analysis 0 [get_ports test_mode]
-
-# Power recovery does not hold the limits: on the converter mends layout
-# it left 67 pins over a slew or capacitance limit, output pins among
-# them. A resized cell that drives a pin over a limit, or whose own pin is
-# over one, takes its first master back, until no such cell is left.
-proc resized_cells {} {
-  set names {}
-  dict for {name state} [cell_state] {
-    if {[dict exists $::cells_before $name] && \
-        [lindex [dict get $::cells_before $name] 0] ne [lindex $state 0]} {
-      lappend names $name
-    }
-  }
-  return $names
-}
-
-set restored 0
-for {set round 0} {$round < 5} {incr round} {
-  set resized_now [resized_cells]
-  set undo {}
-  foreach name [over_limit recovered] {
-    set iterm [sta::sta_to_db_pin [get_pins $name]]
-    set cells [list [[$iterm getInst] getName]]
-    set net [$iterm getNet]
-    if {$net ne "NULL"} {
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} {
-          lappend cells [[$other getInst] getName]
-        }
-      }
-    }
-    foreach cell $cells {
-      if {$cell in $resized_now && $cell ni $undo} {
-        lappend undo $cell
-      }
-    }
-  }
-  if {[llength $undo] == 0} { break }
-  foreach cell $undo {
-    set inst [$block findInst $cell]
-    $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $cells_before $cell] 0]]
-  }
-  incr restored [llength $undo]
-  puts "eco_pins: round $round: [llength $undo] resized cells take their first master back"
-}
-
-set area_after [cell_area]
-set resized [llength [resized_cells]]
-lappend summary [slack_line "pins recovered"]
-puts [format "eco_pins: area recovery resized %d cells (%d restored), %.0f to %.0f um2" $resized $restored $area_before $area_after]
-
 set violators [over_limit before]
 set slow_clocks [slow_clock_pins]
 puts "eco_pins: [llength $violators] pins over a limit: $violators"
 puts "eco_pins: clock pins over $clock_slew_limit ns on [dict size $slow_clocks] nets"
 
-if {[llength $violators] == 0 && [dict size $slow_clocks] == 0 && $resized == 0 && \
-    [dict size [cell_state]] == [dict size $cells_before]} {
+if {[llength $violators] == 0 && [dict size $slow_clocks] == 0} {
   write_db $build_dir/$output.odb
   foreach suffix {"" _slow _fast} {
     file copy -force $build_dir/$input$suffix.spef $build_dir/$output$suffix.spef
@@ -225,6 +130,13 @@ if {[llength $violators] == 0 && [dict size $slow_clocks] == 0 && $resized == 0 
   close $report
   exit
 }
+
+set cells_before [cell_state]
+set nets_before  [net_state]
+
+global_route -start_incremental
+estimate_parasitics -placement
+read_corners $input
 
 # A pin's own buffer: beside the pin, and for a macro pin 36 um beyond the
 # macro's edge, outside its 30 um keep-out, as the macros' clock buffers
@@ -310,7 +222,7 @@ if {$clock_count} {
   repair_timing -hold -hold_margin 0.05
 }
 
-# Only new and resized cells move in legalization
+# Only new cells move in legalization
 set changed {}
 dict for {name state} [cell_state] {
   if {![dict exists $cells_before $name] || \
@@ -412,9 +324,6 @@ set report [open $report_dir/eco_pins.rpt w]
 foreach line $summary {
   puts $report $line
 }
-puts $report [format "%-24s %d" "cells downsized" $resized]
-puts $report [format "%-24s %d" "downsizes undone" $restored]
-puts $report [format "%-24s %.0f to %.0f um2" "cell area" $area_before $area_after]
 puts $report [format "%-24s %d" "pin buffers" $count]
 puts $report [format "%-24s %d" "clock pin buffers" $clock_count]
 puts $report [format "%-24s %d" "nets routed again" $rerouted]
