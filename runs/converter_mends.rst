@@ -6,7 +6,8 @@ The frozen RTL was changed for four faults at the chip's pins (design
 review rows A4 to A7), and the chip was laid out again from an empty build
 folder. The layout meets timing with more margin than release 1.2, and
 every own check passes but the layout check, whose utilization reads
-55.1%. Sign-off ran in parts and is not complete (section 3).
+55.1%. A whole sign-off run of the layout ended SIGNOFF PASS (section 8).
+Two ways to recover the area were tried and not kept (sections 6 and 7).
 
 1 The RTL Change
 ================
@@ -171,8 +172,8 @@ N/A), DRC not run. Setup +0.2816 ns and hold +0.0529 ns, power
 holds its figures. Mutant survivors 17, 27, 92, 100 and 107; mutant 25 of
 Table 2 of the run record Mutant Survivors was caught in this run. DRC
 alone ended PASS (3 of 3 items, 5,376 s), after the first version of this
-record had called it unchecked. A CI dry run of commit 47355e2 in a clean clone with an empty
-HOME ended CI PASS.
+record had called it unchecked. A CI dry run of commit 47355e2 in a
+clean clone with an empty HOME ended CI PASS.
 
 6 A Second Layout, Not Kept
 ===========================
@@ -284,28 +285,71 @@ coefficient macro 550 um from ``h_q``, and the launch register's leaf is
 out of ``h_q`` keep only +0.19 ns, so a later capture clock cannot serve,
 and the earliest tree net within 250 um of the launch register would have
 moved its launch by 0.66 ns. The pin ECO then stopped on a gate output
-over its slew limit (FLW-0090). The run was ended there, the flow went
-back to the first layout's synthesis and tree stage (commit 01e9ea7), and
-the area lost at placement came back in the route stage's repair.
+over its slew limit (FLW-0090), and the run ended there. The area saved
+at placement went back in at the route stage, whose repair met a worse
+routed netlist. The flow went back to the first layout's synthesis and
+tree stage (commit 01e9ea7).
 
-7 Area Recovery on the First Layout
-===================================
+7 Area Recovery on the First Layout, Not Kept
+=============================================
 
-The last ECO stage (``flow/eco_pins.tcl``, commit 7a329fd) now runs the
-resizer's power recovery on the routed database before its pin buffers,
-then a design repair for slew and load. A trial on the first layout's
-ECO database resized 770 cells and took its cells from 845,351 to 841,827
-um2, at +0.142 ns of setup and +0.067 ns of hold on the placement estimate
-of the resized nets. The same figures came with setup margins of 0.15 and
-0.3 ns, so the stage gives no margin. ``make signoff THREADS=10
-SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`` then ran in the first layout's
-clone, moved to commit 7a329fd: only the last ECO stage and the stages
-after it ran again, since the inputs of every earlier stage are those of
-the first layout.
+The last ECO stage was given the resizer's power recovery on the routed
+database before its pin buffers (commits 7333e2d to 17a2be8). A trial on
+the first layout's ECO database resized 770 cells and took its cells from
+845,351 to 841,827 um2, at +0.142 ns of setup and +0.067 ns of hold on the
+placement estimate of the resized nets; setup margins of 0.15 and 0.3 ns
+gave the same figures, so the option set no margin there. In the stage,
+the design repair after it stopped on a guide route (RSZ-0074), and 67
+pins stood over a slew or capacitance limit, output pins among them; the
+67 resized cells at those pins took their first masters back, which left
+642 downsized cells and 842,147 um2 before the pin buffers. On the
+stage's own extraction, setup read +0.009 ns and 16 pins were over a
+limit (SRAM data inputs among them), so the stage failed, as it is
+written to. The stage went back to the first layout's (commit ed9f781).
+Recovery on extracted parasitics needs margin for the step from the
+estimate to extraction, about 0.13 ns here, and the limits kept within
+the recovery itself.
 
-RESULTS_PLACEHOLDER
+8 Whole Sign-off of the First Layout
+====================================
 
-8 Not Checked or Open
+With the flow back at the first layout's content, ``make signoff
+THREADS=10 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`` ran again in the
+first layout's clone at commit ed9f781. The failed recovery trial had
+replaced the last ECO stage's database, so that stage, the final
+database, the GDS and sign-off ran again; every earlier stage's inputs
+are those of the first layout.
+
+The stage's database and the final database came out as before: 845,530
+um2 of standard cells and +0.282 ns of setup and +0.053 ns of hold in the
+flow. Sign-off ended::
+
+   SIGNOFF PASS hearthstone: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with DRC in 5,246 s and LVS 27 of 27 items. Its figures (setup
++0.2816 ns, hold +0.0529 ns, power 85.30 mW, 43,362 synthesized cells,
+845,530 um2 of cells) equal those of section 5, and ``runs/signoff.csv``
+is unchanged. Mutant survivors are 17, 27, 92, 100 and 107, as in
+section 5.
+
+The own checks and ``make views`` ran beside sign-off on the same final
+database, ``make ir-em-check`` once sign-off's IR analysis had written its
+currents, with the results of section 4: scan shift, four-state reset,
+the selftests, loop latency (5 cycles), the clock switch and the AVDD
+drop (7.48 mV on AVDD, 8.26 mV on AVSS) pass, and the layout check fails
+on utilization alone (55.1%). The views left every committed file as it
+was.
+
+9 Not Checked or Open
 =====================
 
-OPEN_PLACEHOLDER
+- Utilization 55.1% against the layout check's 55.0%, and against
+  release 1.2's 54.9%; ``signoff/pending`` lists it. Neither recovery of
+  sections 6 and 7 gave a layout within the limit.
+- The bit clock's OR stands 745 um from its MCLK gate in this layout; the
+  transmit port registers are listed under ``[[timing.offset]]``, and the
+  OR held at the tree stage (section 6.1) has no closed layout.
+- The power at the workload and the final cell count read above
+  release 1.2's figures (section 8).
+- The bench's twelve runs take 42 to 49 s, against the sign-off command's
+  advice of 40 s.

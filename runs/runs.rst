@@ -230,13 +230,23 @@ standard-cell area without filler.
      - not run
      - 846,842 (after the ECO stage)
      - Converter Mends
-   * - converter mends area recovery (the first layout's clone moved to the last ECO stage's change), ``make signoff``
-     - RECOVERY_COMMIT
-     - RECOVERY_STAGE
-     - RECOVERY_WNS
-     - RECOVERY_TNS
-     - RECOVERY_HOLD
+   * - converter mends area recovery (the first layout's clone moved to the last ECO stage's changes), ``make signoff``
+     - 7a329fd to 17a2be8
+     - last ECO stage; it failed on its own extraction (+0.009 ns, 16 pins over a limit)
+     - +0.009 (flow, extraction); +0.142 on the estimate
      - 0
-     - RECOVERY_DRC
-     - RECOVERY_AREA
+     - +0.052 (flow)
+     - 0
+     - not run
+     - 842,147 before the clock pin buffers
+     - Converter Mends
+   * - converter mends sign-off (the first layout's clone at ed9f781; last ECO stage, final database and GDS rebuilt), ``make signoff``
+     - ed9f781 (layout of 31f2144)
+     - whole sign-off: SIGNOFF PASS, 29 checks; own checks all pass but the layout check (utilization 55.1%)
+     - +0.2816 (sign-off, slow corner)
+     - 0
+     - +0.0529 (sign-off)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 845,530 (55.1% of the core)
      - Converter Mends

@@ -12,17 +12,21 @@ and is implemented flat as one level.
 ![Routed chip](runs/layout.png)
 
 The RTL has since been changed at commit 31f2144 for four faults at the
-pins (design review rows A4 to A7), and the chip was laid out again. That
-layout is not signed off, and the table below stays that of release 1.2.
-The new layout (run record Converter Mends, picture
-`runs/layout_mends.png`) meets setup with +0.282 ns and hold with
-+0.053 ns in the flow's last ECO, against +0.068 and +0.055 ns for release
-1.2. Its first sign-off run failed port skew and the divided clock's
-entry, which configuration mended. Every other check that reported
-passed, and the rest ran in two parts, every check but DRC and DRC alone
-(run record Converter Mends, section 3). Its standard cells take 845,530
-um2, 55.1% of the core, so the layout check fails, as `signoff/pending`
-lists, against release 1.2's 54.9%.
+pins (design review rows A4 to A7), and the chip was laid out again. The
+table below stays that of release 1.2. The new layout (run record
+Converter Mends, picture `runs/layout_mends.png`) meets setup with
++0.282 ns and hold with +0.053 ns in the flow's last ECO, against +0.068
+and +0.055 ns for release 1.2. A whole sign-off run of it ended SIGNOFF PASS with 29 checks (run record
+Converter Mends, section 8). Its standard cells take
+845,530 um2, 55.1% of the core, so the layout check fails, as
+`signoff/pending` lists, against release 1.2's 54.9%. Two ways to recover
+that area gave no layout to keep (run record Converter Mends, sections 6
+and 7): mapping with ABC's `&nf` saved 9,448 um2 at placement, but the
+route stage's repair took it back and lane 0 missed setup by 0.994 ns
+after the ECO rounds; power recovery in the last ECO stage ended at
++0.009 ns with 16 pins over a limit on its own extraction. The bit
+clock's OR still stands 745 um from its gate in this layout; holding it
+at the tree stage was tried only in the layout that was not kept.
 
 The table gives the specification's targets against the measured
 figures of release 1.2, described in the run record Release 1.2. Its
