@@ -276,7 +276,9 @@ module asrc_core (
   logic [3:0]  fifo_valid;
   logic [11:0] fifo_slot;
   logic [95:0] fifo_sample;
+  logic [3:0]  fifo_epoch;
   logic [3:0]  fifo_pop;
+  logic [3:0]  rx_epoch;
   logic [3:0]  frame_event;
 
   rx_port u_rx0 (
@@ -287,9 +289,11 @@ module asrc_core (
     .clk_core    (clk_core),
     .core_rst_n  (core_rst_n),
     .soft_rst    (soft_rst_rx[0]),
+    .epoch       (rx_epoch[0]),
     .fifo_valid  (fifo_valid[0]),
     .fifo_slot   (fifo_slot[2:0]),
     .fifo_sample (fifo_sample[23:0]),
+    .fifo_epoch  (fifo_epoch[0]),
     .fifo_pop    (fifo_pop[0]),
     .frame_event (frame_event[0]),
     .overflow    (rx_overflow[0])
@@ -303,9 +307,11 @@ module asrc_core (
     .clk_core    (clk_core),
     .core_rst_n  (core_rst_n),
     .soft_rst    (soft_rst_rx[1]),
+    .epoch       (rx_epoch[1]),
     .fifo_valid  (fifo_valid[1]),
     .fifo_slot   (fifo_slot[5:3]),
     .fifo_sample (fifo_sample[47:24]),
+    .fifo_epoch  (fifo_epoch[1]),
     .fifo_pop    (fifo_pop[1]),
     .frame_event (frame_event[1]),
     .overflow    (rx_overflow[1])
@@ -319,9 +325,11 @@ module asrc_core (
     .clk_core    (clk_core),
     .core_rst_n  (core_rst_n),
     .soft_rst    (soft_rst_rx[2]),
+    .epoch       (rx_epoch[2]),
     .fifo_valid  (fifo_valid[2]),
     .fifo_slot   (fifo_slot[8:6]),
     .fifo_sample (fifo_sample[71:48]),
+    .fifo_epoch  (fifo_epoch[2]),
     .fifo_pop    (fifo_pop[2]),
     .frame_event (frame_event[2]),
     .overflow    (rx_overflow[2])
@@ -335,9 +343,11 @@ module asrc_core (
     .clk_core    (clk_core),
     .core_rst_n  (core_rst_n),
     .soft_rst    (soft_rst_rx[3]),
+    .epoch       (rx_epoch[3]),
     .fifo_valid  (fifo_valid[3]),
     .fifo_slot   (fifo_slot[11:9]),
     .fifo_sample (fifo_sample[95:72]),
+    .fifo_epoch  (fifo_epoch[3]),
     .fifo_pop    (fifo_pop[3]),
     .frame_event (frame_event[3]),
     .overflow    (rx_overflow[3])
@@ -428,7 +438,9 @@ module asrc_core (
     .fifo_valid   (fifo_valid),
     .fifo_slot    (fifo_slot),
     .fifo_sample  (fifo_sample),
+    .fifo_epoch   (fifo_epoch),
     .fifo_pop     (fifo_pop),
+    .rx_epoch     (rx_epoch),
     .last_frame   (last_frame),
     .hist_ready   (hist_ready),
     .slot_break   (slot_break),

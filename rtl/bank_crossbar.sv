@@ -17,7 +17,9 @@ module bank_crossbar #(
   input  logic [3:0]          fifo_valid,
   input  logic [11:0]         fifo_slot,
   input  logic [95:0]         fifo_sample,
+  input  logic [3:0]          fifo_epoch,
   output logic [3:0]          fifo_pop,
+  output logic [3:0]          rx_epoch,
 
   // Writer state
   output logic [63:0]         last_frame,
@@ -106,17 +108,20 @@ module bank_crossbar #(
 
   logic [2:0]  pick_slot;
   logic [23:0] pick_sample;
+  logic        pick_epoch;
   logic [15:0] pick_count;
   logic [63:0] wr_frame_q;
 
   always_comb begin
     pick_slot   = 3'd0;
     pick_sample = 24'd0;
+    pick_epoch  = 1'b0;
     pick_count  = 16'd0;
     for (int n = 0; n < 4; n++) begin
       if (pick_port == 2'(n)) begin
         pick_slot   = fifo_slot[3*n +: 3];
         pick_sample = fifo_sample[24*n +: 24];
+        pick_epoch  = fifo_epoch[n];
         pick_count  = wr_frame_q[16*n +: 16];
       end
     end
@@ -149,6 +154,7 @@ module bank_crossbar #(
   logic [2:0]  stage_slot_q;
   logic [15:0] stage_frame_q;
   logic [23:0] stage_sample_q;
+  logic        stage_epoch_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -168,6 +174,7 @@ module bank_crossbar #(
       stage_slot_q   <= pick_slot;
       stage_frame_q  <= pick_frame;
       stage_sample_q <= pick_sample;
+      stage_epoch_q  <= pick_epoch;
     end
   end
 
@@ -206,13 +213,16 @@ module bank_crossbar #(
 
   assign frame_stored = stage_grant && (stage_slot_q == 3'd0);
 
-  // A port soft reset arms the restart at its release. Entries drained while
-  // the reset is held were written before it, so they extend the old window,
-  // and the first slot 0 entry stored after the release is the first one
-  // written after it. A slot 0 entry that breaks the order arms the restart
-  // as it is taken and opens the window itself.
+  // A port soft reset arms the restart at its release and toggles the port's
+  // epoch. The receive side tags each entry with the epoch it has
+  // synchronized, so an entry written before the release took effect there
+  // extends the old window even when it is stored after the release, as
+  // when the bit clock stops across the reset. A slot 0 entry that breaks
+  // the order arms the restart as it is taken and opens the window itself.
   logic [3:0] soft_rst_rx_q;
   logic [3:0] rx_release;
+  logic [3:0] epoch_q;
+  logic [3:0] window_open;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -226,12 +236,29 @@ module bank_crossbar #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      epoch_q <= '0;
+    end else begin
+      epoch_q <= epoch_q ^ rx_release;
+    end
+  end
+
+  assign rx_epoch = epoch_q;
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      window_open[n] = frame_stored && (stage_port_q == 2'(n)) && restart_q[n]
+                    && (stage_epoch_q == epoch_q[n]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       restart_q <= 4'hF;
     end else begin
       for (int n = 0; n < 4; n++) begin
         if (discard || rx_release[n] || port_timeout[n] || out_of_order[n]) begin
           restart_q[n] <= 1'b1;
-        end else if (frame_stored && (stage_port_q == 2'(n))) begin
+        end else if (window_open[n]) begin
           restart_q[n] <= 1'b0;
         end
       end
@@ -285,7 +312,7 @@ module bank_crossbar #(
       for (int n = 0; n < 4; n++) begin
         if (stage_port_q == 2'(n)) begin
           last_frame[16*n +: 16] <= stage_frame_q;
-          if (restart_q[n]) begin
+          if (window_open[n]) begin
             span_q[7*n +: 7] <= 7'd0;
           end else if (span_q[7*n +: 7] != 7'd127) begin
             span_q[7*n +: 7] <= span_q[7*n +: 7] + 7'd1;
@@ -491,16 +518,6 @@ module bank_crossbar #(
         assert ((rd_req[lane] && rd_req[other] && (rd_bank[3*lane +: 3] == rd_bank[3*other +: 3])) !== 1'b1);
       end
       assert ((rd_req[lane] && clear_busy_q) !== 1'b1);
-    end
-  end
-
-  // A port's entries from before its soft reset are stored before the
-  // release. Its receive side stops writing within three bit clocks of the
-  // write that sets the reset, and the write that clears it comes one ring
-  // packet later at the earliest.
-  always @(posedge clk) begin
-    for (int n = 0; n < 4; n++) begin
-      assert ((rx_release[n] && (fifo_valid[n] || (stage_valid_q && stage_port_q == 2'(n)))) !== 1'b1);
     end
   end
 

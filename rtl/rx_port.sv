@@ -13,15 +13,17 @@ module rx_port (
   input  logic        clk_core,
   input  logic        core_rst_n,
   input  logic        soft_rst,
+  input  logic        epoch,
   output logic        fifo_valid,
   output logic [2:0]  fifo_slot,
   output logic [23:0] fifo_sample,
+  output logic        fifo_epoch,
   input  logic        fifo_pop,
   output logic        frame_event,
   output logic        overflow
 );
 
-  localparam int ENTRY_BITS = 27;
+  localparam int ENTRY_BITS = 28;
 
   // Read pointer, launched in the core domain
   logic [3:0] read_gray_q;
@@ -52,6 +54,16 @@ module rx_port (
     .rst_n (bclk_rst_n),
     .d     (soft_rst),
     .q     (soft_rst_bclk)
+  );
+
+  // Release epoch from the core, which tags every entry
+  logic epoch_bclk;
+
+  sync_2ff #(.WIDTH(1)) u_epoch_sync (
+    .clk   (bclk),
+    .rst_n (bclk_rst_n),
+    .d     (epoch),
+    .q     (epoch_bclk)
   );
 
   // Frame position of the bit in data_in_q
@@ -89,7 +101,7 @@ module rx_port (
   logic [ENTRY_BITS-1:0] write_entry;
 
   assign write_request = framed && (position[4:0] == 5'd23);
-  assign write_entry   = {position[7:5], shift_q, data_in_q};
+  assign write_entry   = {epoch_bclk, position[7:5], shift_q, data_in_q};
 
   // FIFO write side
   logic [3:0]            write_bin_q;
@@ -228,6 +240,7 @@ module rx_port (
   assign fifo_valid  = head_valid_q;
   assign fifo_slot   = head_q[26:24];
   assign fifo_sample = head_q[23:0];
+  assign fifo_epoch  = head_q[27];
 
   // ==========================================================================
   // Assertions

@@ -295,30 +295,27 @@ module tx_clock (
     end
   end
 
-  // Next slot words and soft reset, held until the next fetch. Slot 0 of
-  // frame 0 is loaded before any fetch, from these reset values, so the soft
-  // reset starts clear like the RESET register.
+  // Next slot words, held until the next fetch. Slot 0 of frame 0 is loaded
+  // before any fetch, from these reset values.
   logic [23:0] sample_q [4];
-  logic        slot_soft_rst_q;
 
   always_ff @(posedge mclk or negedge rst_n) begin
     if (!rst_n) begin
       for (int port = 0; port < 4; port++) begin
         sample_q[port] <= '0;
       end
-      slot_soft_rst_q <= 1'b0;
     end else begin
       if (return_valid_q[1]) begin
         sample_q[return_port_q[3:2]] <= primed_q ? ring_read_data[31:8] : 24'd0;
-      end
-      if (fetch_start) begin
-        slot_soft_rst_q <= soft_rst_mclk;
       end
     end
   end
 
   assign slot_sample   = {sample_q[3], sample_q[2], sample_q[1], sample_q[0]};
-  assign slot_soft_rst = slot_soft_rst_q || soft_rst_mclk;
+
+  // The load edge takes the reset level alone. The fetch runs in reset too,
+  // so a release late in a slot still loads that slot's words.
+  assign slot_soft_rst = soft_rst_mclk;
 
   // ==========================================================================
   // Forwarded clocks and word clock
