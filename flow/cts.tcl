@@ -207,6 +207,15 @@ if {$step eq "tree"} {
   set mclk_mux [$block findInst u_core.u_mclk_mux.u_cell]
   $mclk_mux setPlacementStatus FIRM
 
+  # The bit clock's OR stays beside its two clock gates, where the placer
+  # put it. Left free, the tree builder moved it to the middle of its sinks,
+  # 745 um from the MCLK gate, whose output then drove that wire alone
+  # (0.24 pF, 1.24 ns of slew at the slow corner) and put the transmit port
+  # registers 1.76 ns after the mean MCLK register (run record Converter
+  # Mends).
+  set bclk_or [$block findInst u_core.u_txclk.u_bclk_or.u_cell]
+  $bclk_or setPlacementStatus FIRM
+
   # Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters
   # have at most 8 sinks. Leaf clusters up to 150 um wide gave the core
   # tree its smallest spread (0.50 ns at the slow corner against 0.67 to
@@ -237,6 +246,13 @@ if {$step eq "tree"} {
     -repair_clock_nets
 
   $mclk_mux setPlacementStatus PLACED
+  $bclk_or setPlacementStatus PLACED
+  lassign [$bclk_or getLocation] or_x or_y
+  foreach gate {u_mclk_gate u_divided_gate} {
+    lassign [[$block findInst u_core.u_txclk.$gate.u_cell] getLocation] gate_x gate_y
+    puts [format "bit clock OR to %s: %.1f um" $gate \
+      [expr {double(abs($gate_x - $or_x) + abs($gate_y - $or_y)) / $dbu}]]
+  }
 
   # Checkpoint for the second session
   $mclk_out_pin connect [$mclk_out_driver getNet]
