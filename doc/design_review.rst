@@ -14,8 +14,8 @@ comes from the review of a later architecture change, the move of a
 coefficient macro out of row B, whose failing case is a placement trial.
 Rows A2 and A3 come from the review of two pipeline changes made for
 timing closure, whose failing cases are timing reports of routed chips.
-Rows A4 to A7 are faults at the chip's pins found on the frozen RTL, whose
-failing cases are bench runs, and their mends in one RTL change.
+Rows A4 to A9 are faults at the chip's pins found on the frozen RTL, whose
+failing cases are bench runs, and their mends in two RTL changes.
 Bench runs are named test=NAME, and flow runs by the check that covers
 them.
 Table 1 gives the findings.
@@ -281,10 +281,8 @@ Table 1 gives the findings.
        0 from the next read, and its slots' fades began with a step.
      - serious
      - The restart is armed at the release. Entries drained during the
-       reset extend the old window. An assertion in the crossbar checks
-       that no entry of the port waits at the release, since the receive
-       side stops writing within three bit clocks and the release comes a
-       ring packet later at the earliest.
+       reset extend the old window (row A9 gives the case of a stopped bit
+       clock).
      - test=rx_reset_window, test=resets, test=fade
    * - A7
      - At a divider change the bit clock mux passed one MCLK rising edge
@@ -300,3 +298,27 @@ Table 1 gives the findings.
        enables, the divided one against a divided clock at divide by 2.
      - clock switch simulation with the kit's cell models
        (``make clock-switch``), sign-off timing in func
+   * - A8
+     - A transmit soft reset released after bit 8 of slot 7 was still in
+       force at the next frame's first load edge, because the load took
+       the reset as sampled at bit 8 of the slot before. That frame had no
+       frame sync on any port and a zero slot 0 sample.
+     - moderate
+     - The load edge takes the synchronized reset level alone. The words
+       of each slot are fetched during a reset too, so a late release
+       loads a whole frame.
+     - test=lag_resets (a release in slot 7 at divide by 4)
+   * - A9
+     - With a receive port's bit clock stopped just after a slot 0 sample,
+       a soft reset set and released while the clock was stopped let that
+       entry be written at the clock's first rising edge, ahead of the
+       release. It was stored after the release, opened the new window a
+       frame early, and failed the crossbar's assertion that every entry
+       from before a reset is stored before its release.
+     - moderate
+     - The crossbar toggles a port's epoch at each release, and the
+       receive side tags every entry with the epoch that it has
+       synchronized. Only a slot 0 entry of the current epoch opens the
+       window, so an entry written before the release took effect on the
+       bit clock side extends the old one. The assertion is removed.
+     - test=lag_resets (a receive reset across a stopped bit clock)

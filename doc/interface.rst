@@ -209,8 +209,10 @@ The far end changes data and frame sync on the falling edge of the bit
 clock, and the chip samples both on the rising edge. A port is framed once
 it has seen frame sync. A frame sync that arrives at a bit other than bit 0
 of slot 0 restarts the frame there. Each sample enters the port's FIFO as
-one 27-bit entry {slot[2:0], sample[23:0]}, written whole, on the rising
-edge of the bit clock after the one that samples its last bit. The FIFO
+one 28-bit entry {epoch, slot[2:0], sample[23:0]}, written whole, on the
+rising edge of the bit clock after the one that samples its last bit. The
+epoch bit is the port's release epoch as synchronized to the bit clock
+(section 7.2). The FIFO
 holds 8 entries. The port's frame event toggles when the slot 0 entry is
 written into the FIFO and reaches the core 3 core cycles after the toggle
 edge lands. If the FIFO is full when a sample completes, that sample is
@@ -490,7 +492,13 @@ After ``rst_n`` and after a converter soft reset, every tap of port n reads
 as zero until the writer has stored the next slot 0 entry of port n. After
 the other events the old window holds until that entry is stored, so a port
 that stops keeps decaying through its own frames. Entries that the FIFO
-drains during a soft reset of port n extend the old window. Once
+drains during a soft reset of port n extend the old window. The writer
+keeps a release epoch for each port, which toggles at each release of its
+soft reset and tags every entry as the port writes it. An entry is written
+after the release once the release has passed the port's bit clock
+synchronizer (section 10). An entry written before that extends the old
+window even if it is stored after the release, as when the bit clock stops
+across the reset. Once
 (``last_frame[n]`` − ``first_frame[n]``) mod 2^16 would reach 128,
 ``first_frame[n]`` moves to ``last_frame[n]`` − 127 instead, so the window
 never wraps after 2^16 frames.
