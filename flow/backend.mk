@@ -44,11 +44,12 @@ STAMP_INPUTS_eco := flow/common.tcl flow/parasitics.tcl flow/eco.tcl constraints
 
 eco: $(PNR_DIR)/5_eco.odb
 
-# Three sessions: two rounds in the functional mode, the second on the
-# first's extraction, then hold in scan shift mode
+# Four sessions: three rounds in the functional mode, each on the one
+# before's extraction, then hold in scan shift mode
 $(PNR_DIR)/5_eco.odb: $(PNR_DIR)/5_route.odb $(call stamp,eco)
 	$(call keep_previous,5_eco_func) $(PNR_RUN) ECO_MODE=func $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PNR_DIR)/logs/5_eco_func.log
 	$(call keep_previous,5_eco_func2) $(PNR_RUN) ECO_MODE=func2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PNR_DIR)/logs/5_eco_func2.log
+	$(call keep_previous,5_eco_func3) $(PNR_RUN) ECO_MODE=func3 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PNR_DIR)/logs/5_eco_func3.log
 	$(call keep_previous,5_eco_shift) $(PNR_RUN) ECO_MODE=shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PNR_DIR)/logs/5_eco_shift.log
 
 # ----------------------------------------------------------------------------

@@ -2,11 +2,12 @@
 # eco.tcl  Timing repair on extracted parasitics of the routed chip
 # ============================================================================
 #
-# Three sessions, as ECO_MODE says. "func" repairs slew, setup and hold in
+# Four sessions, as ECO_MODE says. "func" repairs slew, setup and hold in
 # the functional mode on 5_route.odb and writes 5_eco_func.odb. "func2"
 # repeats that on 5_eco_func.odb and its extracted parasitics, and writes
-# 5_eco_func2.odb. "shift" reads that with the scan shift constraints,
-# repairs hold there and writes 5_eco.odb. One session cannot time both
+# 5_eco_func2.odb, and "func3" once more on that, writing 5_eco_func3.odb.
+# "shift" reads that with the scan shift constraints, repairs hold there and
+# writes 5_eco.odb. One session cannot time both
 # modes: the first full pass left shift-mode hold at -0.44 ns after an ECO
 # in the functional mode alone. Each session routes its changes and
 # extracts the result, with the capacitance of each corner scaled as in
@@ -14,9 +15,13 @@
 #
 # A round times the nets that it changes on placement estimates, which knew
 # nothing of the detours that the router then took: the second pass read
-# +0.066 ns there and -1.94 ns on extraction. The second round starts from
-# the first round's extraction, so the last repair is judged on extracted
+# +0.066 ns there and -1.94 ns on extraction. Each later round starts from
+# the round before's extraction, so the last repair is judged on extracted
 # parasitics of its own input, and the run ends on extraction of its result.
+# On the soft reset mends layout the second round read +0.094 ns on its
+# estimate and -0.261 ns on extraction (u_core.u_regs.int_shift_q[0] to
+# u_core.u_dpll.term_q[19], an o21ai_1 into 0.116 pF behind 1.1 ns of clock
+# skew), which the third round repairs on extracted parasitics.
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
@@ -33,12 +38,16 @@ switch $mode {
     set input  5_eco_func
     set output 5_eco_func2
   }
+  func3 {
+    set input  5_eco_func2
+    set output 5_eco_func3
+  }
   shift {
     set sdc_file $project_root/constraints/shift.sdc
-    set input  5_eco_func2
+    set input  5_eco_func3
     set output 5_eco
   }
-  default { utl::error FLW 50 "ECO_MODE must be func, func2 or shift, not $mode" }
+  default { utl::error FLW 50 "ECO_MODE must be func, func2, func3 or shift, not $mode" }
 }
 load_stage $build_dir/$input.odb
 scale_layer_rc
@@ -216,7 +225,7 @@ proc net_state {} {
   return $state
 }
 
-# A second round, or the shift session, with nothing to repair passes its
+# A later round, or the shift session, with nothing to repair passes its
 # input on unchanged, since a detailed route with no change still takes
 # about ten minutes (784 s for the third pass's shift session).
 if {$mode ne "func" && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && \
@@ -237,6 +246,131 @@ set cells_before [cell_state]
 set nets_before  [net_state]
 
 # ----------------------------------------------------------------------------
+# Area recovery, first round
+# ----------------------------------------------------------------------------
+
+# Cells that the repairs ahead of routing sized up, and that have setup
+# slack to spare on the extracted parasitics, take a smaller drive, and hold
+# delay cells with hold slack to spare take a plain buffer. Each swap is
+# timed on the extraction of the unchanged wires and kept only if the
+# cell's output still has recovery_slack of setup slack, its hold slack
+# stays above the ECO margin or where it was, and every pin of its output
+# net stays under its slew bar. The repairs below and the later rounds
+# then take back what the new routes of the resized cells' nets cost. The
+# resizer's own power recovery was tried in the last ECO stage of the
+# converter mends layout: it timed the resized nets on placement estimates
+# and left +0.009 ns and 16 pins over a limit on the stage's extraction.
+set recovery_slack      0.30
+set recovery_slew       1.00
+set recovery_macro_slew 0.45
+set recovery_hold       0.05
+
+proc cell_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isCore]} {
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [expr {$area / ($dbu * $dbu)}]
+}
+
+# Smaller masters to try, smallest first: each smaller drive of a gate, a
+# buffer or a scan register, and for a hold delay cell a plain buffer, then
+# the smaller delay cell. Latches, clock gates and ties keep theirs.
+set masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    dict set masters [$master getName] 1
+  }
+}
+set smaller {}
+foreach name [dict keys $masters] {
+  if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $name -> base drive]} { continue }
+  if {[regexp {^sg13g2_(dl|lgcp|slgcp|tie|fill|decap|antenna|sighold|ebufn|einvn)} $base]} { continue }
+  set options {}
+  foreach step {1 2 4 8} {
+    if {$step < $drive && [dict exists $masters ${base}_$step]} {
+      lappend options ${base}_$step
+    }
+  }
+  if {[llength $options]} {
+    dict set smaller $name $options
+  }
+}
+dict set smaller sg13g2_dlygate4sd3_1 {sg13g2_buf_1 sg13g2_dlygate4sd2_1}
+dict set smaller sg13g2_dlygate4sd2_1 {sg13g2_buf_1}
+dict set smaller sg13g2_dlygate4sd1_1 {sg13g2_buf_1}
+
+proc output_pin {inst} {
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend outputs $iterm
+    }
+  }
+  if {[llength $outputs] != 1} { return "" }
+  set name [$inst getName]/[[[lindex $outputs 0] getMTerm] getName]
+  return [get_pins [string map {\[ \\[ \] \\]} $name]]
+}
+
+# Whether every pin of the net that a pin drives stays within its slew bar:
+# recovery_slew on a gate, recovery_macro_slew on a macro or pad
+proc slew_kept {pin} {
+  foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+    set limit $::recovery_slew
+    if {![[[[sta::sta_to_db_pin $other] getInst] getMaster] isCore]} {
+      set limit $::recovery_macro_slew
+    }
+    if {[get_property $other slew_max] > $limit} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set area_before [cell_area]
+set recovered 0
+if {$mode eq "func"} {
+  # Clock network pins and pins on no constrained path have no finite
+  # slack, and are left alone
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $smaller $master] || [$inst isDoNotTouch]} { continue }
+    set pin [output_pin $inst]
+    if {$pin eq "" || [[[sta::sta_to_db_pin $pin] getNet] getSigType] eq "CLOCK"} { continue }
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || $slack > 1e6 || $slack < $recovery_slack} { continue }
+    lappend candidates [list $slack [$inst getName]]
+  }
+  set candidates [lsort -real -decreasing -index 0 $candidates]
+
+  foreach candidate $candidates {
+    set name [lindex $candidate 1]
+    set master [[[$block findInst $name] getMaster] getName]
+    set pin [output_pin [$block findInst $name]]
+    set hold_before [get_property $pin slack_min]
+    set cell [get_cells [string map {\[ \\[ \] \\]} $name]]
+    foreach option [dict get $smaller $master] {
+      replace_cell $cell $option
+      if {[get_property $pin slack_max] >= $recovery_slack && \
+          [get_property $pin slack_min] >= min($hold_before, $recovery_hold) && \
+          [slew_kept $pin]} {
+        incr recovered
+        break
+      }
+      replace_cell $cell $master
+    }
+  }
+  lappend summary [format "area recovery: %d of %d cells smaller, %.0f to %.0f um2" \
+    $recovered [llength $candidates] $area_before [cell_area]]
+  puts [lindex $summary end]
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
@@ -246,6 +380,17 @@ set nets_before  [net_state]
 global_route -start_incremental
 estimate_parasitics -placement
 read_corners $input
+
+# After the swaps above the timer's worst slack read several nanoseconds
+# low until the parasitics were read again, so the figure is taken here
+if {$recovered} {
+  lappend summary [slack_line "$mode recovered"]
+}
+# Setup is repaired to 0.3 ns on the estimate: the nets that a round
+# changes read up to 0.3 ns better there than on its extraction (second and
+# third rounds of the soft reset mends layout), and no more than 29
+# endpoints stood under 0.3 ns after those rounds.
+set setup_margin 0.30
 if {$mode ne "shift"} {
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin 10 -cap_margin 10
@@ -259,10 +404,10 @@ if {$mode ne "shift"} {
   # expected 2"), both on the first pass's database. Buffer removal stays
   # off; rebuffering runs second, and a stop there keeps what the first
   # round did.
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_buffer_removal
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal
   lappend summary [slack_line "$mode sized"]
-  if {[sta::worst_slack_cmd max] < 0} {
-    if {[catch {repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal} message]} {
+  if {[sta::worst_slack_cmd max] < [sta::time_ui_sta $setup_margin]} {
+    if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal} message]} {
       puts "eco: rebuffering stopped: $message"
       lappend summary "rebuffering stopped: $message"
     }
@@ -384,6 +529,7 @@ foreach line $summary {
   puts $report $line
 }
 puts $report [format "%-24s %d" "new or resized cells" [llength $changed]]
+puts $report [format "%-24s %.0f um2" "standard cell area" [cell_area]]
 puts $report [format "%-24s %d" "slew and load fixes" $resized_for_slew]
 puts $report [format "%-24s %d" "clock leaf buffers" $clock_buffers]
 puts $report [format "%-24s %d" "nets routed again" $rerouted]

@@ -16,8 +16,9 @@ set stages {
   5_route      "repair at global route (func)"
   5_eco_func   "ECO round 1 (func)"
   5_eco_func2  "ECO round 2 (func)"
+  5_eco_func3  "ECO round 3 (func)"
   5_eco        "ECO hold (shift)"
-  5_eco_pins   "ECO at input pins over a limit"
+  5_eco_pins   "last ECO: area recovery, pins over a limit"
   6_final      "fill and final"
 }
 if {[info exists ::env(GROWTH_STAGES)]} {
