@@ -386,7 +386,9 @@ guarded "routing layers" {
 
 # Each chain is followed from its scan_in pad through the flops' SCD and Q
 # pins, through lockup latches and through the buffers and hold delay cells
-# that repair added, to its scan_out pad.
+# that repair added, to its scan_out pad. Repair can string long runs of
+# buffers: the soft reset mends layout has 38 in a row between two register
+# file flops, so up to 128 are followed.
 proc next_in_chain {net out depth} {
   foreach iterm [$net getITerms] {
     if {$iterm eq $out} {
@@ -421,7 +423,7 @@ proc follow_chain {index} {
   set flops 0
   set last ""
   for {set step 0} {$step < 100000} {incr step} {
-    set next [next_in_chain $net $out 32]
+    set next [next_in_chain $net $out 128]
     if {$next eq "end"} {
       return [list $flops $last]
     }
