@@ -152,3 +152,15 @@ of Table 1.
        loads ``divisor_q`` in its first state after the next output frame
        event, before the divider, the period window or any position reads
        it
+
+5 After the Soft Reset Mends
+============================
+
+The mended RTL of commit da5ee55 gives a new draw. The command's check on
+commit d46c9c8, which adds the bench's checks for the soft reset mends,
+caught 28 of 30 of the whole design (93.3%) and 17 of 20 of the control
+logic (85%), one more proved equivalent. The survivors are 17 and 27 of the
+whole design and 92, 100 and 107 of the control logic, each the change
+that Table 2 lists under its number. Mutant 25 is now a bit of the
+estimator's ``divisor_q`` held at 0 in its setup state, which
+``test=lag_resets`` catches.

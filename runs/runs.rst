@@ -250,3 +250,23 @@ standard-cell area without filler.
      - 0 (DRC and LVS pass)
      - 845,530 (55.1% of the core)
      - Converter Mends
+   * - soft reset mends, first ECO run (working copy on a new machine, build folder begun empty, ``make route`` and ``make eco``, ten threads)
+     - dd3c03f (RTL and flow to the route stage), two functional ECO rounds at 0.05 ns
+     - ECO stage; a third round with the same margin and the area recovery in the last ECO stage as trials
+     - −0.261 (flow, second round's extraction; third round −0.232); −1.245 routed
+     - −0.341
+     - +0.036 (flow)
+     - 0
+     - not run
+     - 853,545 (after the ECO stage); the recovery trial 845,926 at −0.304 ns
+     - Soft Reset Mends
+   * - soft reset mends layout (same build folder: ECO stage again with the recovery and three rounds at 0.3 ns, last ECO, GDS), ``make signoff-run SIGNOFF_FLAGS=--record``, own checks and ``make views`` beside it
+     - ce1093f (flow), d46c9c8 (bench), 3456731 (layout check)
+     - whole sign-off: SIGNOFF PASS, 29 checks; own checks all pass but the layout check (utilization 55.1%)
+     - +0.1635 (sign-off, slow corner); +0.164 in the flow
+     - 0
+     - +0.0446 (sign-off, ``func`` fast corner; ``shift`` +0.0473)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 846,829 (55.1% of the core)
+     - Soft Reset Mends

@@ -11,22 +11,25 @@ and is implemented flat as one level.
 
 ![Routed chip](runs/layout.png)
 
-The RTL has since been changed at commit 31f2144 for four faults at the
-pins (design review rows A4 to A7), and the chip was laid out again. The
-table below stays that of release 1.2. The new layout (run record
-Converter Mends, picture `runs/layout_mends.png`) meets setup with
-+0.282 ns and hold with +0.053 ns in the flow's last ECO, against +0.068
-and +0.055 ns for release 1.2. A whole sign-off run of it ended SIGNOFF PASS with 29 checks (run record
-Converter Mends, section 8). Its standard cells take
-845,530 um2, 55.1% of the core, so the layout check fails, as
-`signoff/pending` lists, against release 1.2's 54.9%. Two ways to recover
-that area gave no layout to keep (run record Converter Mends, sections 6
-and 7): mapping with ABC's `&nf` saved 9,448 um2 at placement, but the
-route stage's repair took it back and lane 0 missed setup by 0.994 ns
-after the ECO rounds; power recovery in the last ECO stage ended at
-+0.009 ns with 16 pins over a limit on its own extraction. The bit
-clock's OR still stands 745 um from its gate in this layout; holding it
-at the tree stage was tried only in the layout that was not kept.
+The RTL has since been changed at commits 31f2144 and da5ee55 for six
+faults at the pins (design review rows A4 to A9), and the chip was laid
+out again. The table below stays that of release 1.2. The current layout
+(run record Soft Reset Mends, picture `runs/layout_reset_mends.png`) was
+built from an empty build folder and passed a whole sign-off run,
+SIGNOFF PASS with 29 checks: setup +0.1635 ns and hold +0.0446 ns against
+release 1.2's +0.0684 and +0.0097 ns, bench 30.7 s, coverage 99.13% and
+98.07%, mutants 93.3% and 85%. Five of its figures are worse than release
+1.2's. Its standard cells take 846,829 um2, 55.1% of the core, so the
+layout check fails, as `signoff/pending` lists, against 54.9%; it holds
+52,347 placed cells against 50,620. Power reads 85.39 mW against
+84.81 mW, static IR drop 0.32% on VDD and 0.35% on VSS against 0.27% and
+0.31%, and the worst clock slew 105.0 ps against 102.4 ps, the last three
+within their limits. The own checks and `make views` ran beside it on the
+same final database, and all pass but the layout check. The first ECO
+round now downsizes cells with slack to spare on the route stage's
+extraction (7,664 um2 on this layout), and a third functional round and
+a 0.3 ns setup margin on the rounds' estimates close the paths that the
+second round read as met on its estimates.
 
 The table gives the specification's targets against the measured
 figures of release 1.2, described in the run record Release 1.2. Its
@@ -68,7 +71,7 @@ run of commit 7436ec7 from an empty build folder has not been made.
 ## Status
 
 Closed: the specification (doc/), the reference model, the RTL (see
-below), the self-checking bench (eleven runs), constraints for `func` and
+below), the self-checking bench (twelve runs), constraints for `func` and
 `shift`, and the flow from synthesis through scan stitching, clock trees,
 routing, an ECO stage on extracted parasitics in both modes, a last ECO at
 input pins over a slew or capacitance limit, filler, fill, seal ring, GDS
@@ -85,16 +88,22 @@ the clock trees (buf_8 above buf_4 leaves, 300 um apart: 41,880 to
 21,664 um2), from buffering long wires for timing rather than at every
 250 um, from timing-driven placement, from keeping each lane's
 coefficient write registers beside its own macro, and from wider tie
-merging (run record Release 1.2). The layout of the converter mends reads
-55.1%, which `signoff/pending` lists.
+merging (run record Release 1.2). The current layout reads 55.1%, which
+`signoff/pending` lists.
 
-The RTL was frozen at commit 0dadeb6 and changed twice since. Commit
-31f2144 mends four faults at the pins (design review rows A4 to A7, run
-record Converter Mends): the estimator keeps a running port's position
+The RTL was frozen at commit 0dadeb6 and changed three times since.
+Commit 31f2144 mends four faults at the pins (design review rows A4 to A7,
+run record Converter Mends): the estimator keeps a running port's position
 two frames behind its newest frame and never moves it back, a transmit
 soft reset cuts the slot under way, a receive soft reset opens the new
 history window only after its release, and the bit clock switches
-without a short pulse. Commit 6020ea5 changed it for timing closure: the register file's read data takes two
+without a short pulse. Commit da5ee55 mends two soft reset cases (rows A8
+and A9, run record Soft Reset Mends): a transmit release late in slot 7
+leaves the next frame whole, and a receive entry written before a release
+has taken effect on the bit clock side extends the old window, also when
+the bit clock stops across the reset. On commit d46c9c8 the bench's
+coverage reads 99.13% of lines and 98.07% of branches and the mutant
+score 93.3% and 85%. Commit 6020ea5 changed it for timing closure: the register file's read data takes two
 cycles (`u_core.u_regs.addr_q` to `u_core.u_regs.ack_rdata_q` −1.94 ns in
 the second pass's sign-off), the crossbar checks tags as the words enter
 the banks' far registers (`u_core.u_xbar.tag_pipe_q` to
