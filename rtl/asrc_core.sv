@@ -279,6 +279,7 @@ module asrc_core (
   logic [3:0]  fifo_epoch;
   logic [3:0]  fifo_pop;
   logic [3:0]  rx_epoch;
+  logic [3:0]  epoch_seen;
   logic [3:0]  frame_event;
 
   rx_port u_rx0 (
@@ -294,6 +295,7 @@ module asrc_core (
     .fifo_slot   (fifo_slot[2:0]),
     .fifo_sample (fifo_sample[23:0]),
     .fifo_epoch  (fifo_epoch[0]),
+    .epoch_seen  (epoch_seen[0]),
     .fifo_pop    (fifo_pop[0]),
     .frame_event (frame_event[0]),
     .overflow    (rx_overflow[0])
@@ -312,6 +314,7 @@ module asrc_core (
     .fifo_slot   (fifo_slot[5:3]),
     .fifo_sample (fifo_sample[47:24]),
     .fifo_epoch  (fifo_epoch[1]),
+    .epoch_seen  (epoch_seen[1]),
     .fifo_pop    (fifo_pop[1]),
     .frame_event (frame_event[1]),
     .overflow    (rx_overflow[1])
@@ -330,6 +333,7 @@ module asrc_core (
     .fifo_slot   (fifo_slot[8:6]),
     .fifo_sample (fifo_sample[71:48]),
     .fifo_epoch  (fifo_epoch[2]),
+    .epoch_seen  (epoch_seen[2]),
     .fifo_pop    (fifo_pop[2]),
     .frame_event (frame_event[2]),
     .overflow    (rx_overflow[2])
@@ -348,6 +352,7 @@ module asrc_core (
     .fifo_slot   (fifo_slot[11:9]),
     .fifo_sample (fifo_sample[95:72]),
     .fifo_epoch  (fifo_epoch[3]),
+    .epoch_seen  (epoch_seen[3]),
     .fifo_pop    (fifo_pop[3]),
     .frame_event (frame_event[3]),
     .overflow    (rx_overflow[3])
@@ -441,6 +446,7 @@ module asrc_core (
     .fifo_epoch   (fifo_epoch),
     .fifo_pop     (fifo_pop),
     .rx_epoch     (rx_epoch),
+    .epoch_seen   (epoch_seen),
     .last_frame   (last_frame),
     .hist_ready   (hist_ready),
     .slot_break   (slot_break),

@@ -20,6 +20,7 @@ module bank_crossbar #(
   input  logic [3:0]          fifo_epoch,
   output logic [3:0]          fifo_pop,
   output logic [3:0]          rx_epoch,
+  input  logic [3:0]          epoch_seen,
 
   // Writer state
   output logic [63:0]         last_frame,
@@ -217,11 +218,21 @@ module bank_crossbar #(
   // epoch. The receive side tags each entry with the epoch it has
   // synchronized, so an entry written before the release took effect there
   // extends the old window even when it is stored after the release, as
-  // when the bit clock stops across the reset. A slot 0 entry that breaks
+  // when the bit clock stops across the reset. No entry opens a window while
+  // the reset is set, whatever armed the restart. A slot 0 entry that breaks
   // the order arms the restart as it is taken and opens the window itself.
+  //
+  // The epoch toggles only once the receive side has returned its last
+  // value, so two releases while the bit clock is stopped cannot bring it
+  // back to the value of the waiting entry. The later release keeps the
+  // toggle still on its way, which marks every entry after it as well. The
+  // return takes at most three core cycles, less than a bit clock period and
+  // far less than the time between two register writes, so a release that
+  // misses a return still in flight finds the receive side in its reset.
   logic [3:0] soft_rst_rx_q;
   logic [3:0] rx_release;
   logic [3:0] epoch_q;
+  logic [3:0] epoch_next;
   logic [3:0] window_open;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -233,12 +244,13 @@ module bank_crossbar #(
   end
 
   assign rx_release = soft_rst_rx_q & ~soft_rst_rx;
+  assign epoch_next = epoch_q ^ (rx_release & ~(epoch_seen ^ epoch_q));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       epoch_q <= '0;
     end else begin
-      epoch_q <= epoch_q ^ rx_release;
+      epoch_q <= epoch_next;
     end
   end
 
@@ -247,7 +259,7 @@ module bank_crossbar #(
   always_comb begin
     for (int n = 0; n < 4; n++) begin
       window_open[n] = frame_stored && (stage_port_q == 2'(n)) && restart_q[n]
-                    && (stage_epoch_q == epoch_q[n]);
+                    && !soft_rst_rx[n] && (stage_epoch_q == epoch_next[n]);
     end
   end
 
@@ -265,8 +277,9 @@ module bank_crossbar #(
     end
   end
 
-  // A slot break is reported to the estimator when the slot 0 entry that
-  // opens the new window is stored, because the old window holds until then.
+  // A slot break is reported to the estimator when the port's next slot 0
+  // entry is stored, the one that opens the new window unless the port's
+  // soft reset or epoch holds it shut.
   // The entry and its frame toggle cross from the bit clock together, and
   // the store comes at least a cycle after the take, so the frame event of
   // that entry has always reached the estimator before the report. The

@@ -18,6 +18,7 @@ module rx_port (
   output logic [2:0]  fifo_slot,
   output logic [23:0] fifo_sample,
   output logic        fifo_epoch,
+  output logic        epoch_seen,
   input  logic        fifo_pop,
   output logic        frame_event,
   output logic        overflow
@@ -180,6 +181,14 @@ module rx_port (
     .rst_n (core_rst_n),
     .d     (overflow_toggle_q),
     .q     (overflow_toggle_core)
+  );
+
+  // Epoch taken by the bit clock side, back to the core
+  sync_2ff #(.WIDTH(1)) u_epoch_seen_sync (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .d     (epoch_bclk),
+    .q     (epoch_seen)
   );
 
   // Event pulses. frame_event is high in the third cycle counted from the
