@@ -14,8 +14,8 @@ comes from the review of a later architecture change, the move of a
 coefficient macro out of row B, whose failing case is a placement trial.
 Rows A2 and A3 come from the review of two pipeline changes made for
 timing closure, whose failing cases are timing reports of routed chips.
-Rows A4 to A9 are faults at the chip's pins found on the frozen RTL, whose
-failing cases are bench runs, and their mends in two RTL changes.
+Rows A4 to A10 are faults at the chip's pins found on the frozen RTL, whose
+failing cases are bench runs, and their mends in three RTL changes.
 Bench runs are named test=NAME, and flow runs by the check that covers
 them.
 Table 1 gives the findings.
@@ -322,3 +322,19 @@ Table 1 gives the findings.
        window, so an entry written before the release took effect on the
        bit clock side extends the old one. The assertion is removed.
      - test=lag_resets (a receive reset across a stopped bit clock)
+   * - A10
+     - Two entries written before a receive soft reset had taken effect
+       still opened the new window. A port timed out with its bit clock
+       stopped after a slot 0 sample, so its restart was armed, and the
+       entry written when the clock came back during the reset carried
+       the current epoch. With two resets set and released while the
+       clock was stopped, the epoch toggled back to the waiting entry's
+       value.
+     - moderate
+     - No entry opens a window while the port's soft reset is set. The
+       bit clock side returns the epoch through a ``sync_2ff``, and a
+       release toggles the epoch only once the returned value equals it.
+       A release before that leaves the toggle on its way, and that toggle
+       marks the entries after both releases.
+     - test=lag_resets (a reset after a timeout, and two resets, across a
+       stopped bit clock)

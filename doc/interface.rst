@@ -493,12 +493,17 @@ as zero until the writer has stored the next slot 0 entry of port n. After
 the other events the old window holds until that entry is stored, so a port
 that stops keeps decaying through its own frames. Entries that the FIFO
 drains during a soft reset of port n extend the old window. The writer
-keeps a release epoch for each port, which toggles at each release of its
-soft reset and tags every entry as the port writes it. An entry is written
-after the release once the release has passed the port's bit clock
-synchronizer (section 10). An entry written before that extends the old
-window even if it is stored after the release, as when the bit clock stops
-across the reset. Once
+keeps a release epoch for each port, which the port's bit clock side
+synchronizes and returns, and which tags every entry as the port writes
+it. The epoch toggles at a release of the soft reset once the bit clock
+side has returned its last value. A release before that leaves the toggle
+still on its way to mark the entries after it. An entry is written after
+the release once the release has passed the port's bit clock synchronizer
+(section 10). An entry written before that extends the old window even if
+it is stored after the release, as when the bit clock stops across the
+reset. From the write that sets a soft reset of port n until its release
+has passed the port's bit clock synchronizer, no entry of port n opens a
+window, whatever other event of this list comes before or in between. Once
 (``last_frame[n]`` − ``first_frame[n]``) mod 2^16 would reach 128,
 ``first_frame[n]`` moves to ``last_frame[n]`` − 127 instead, so the window
 never wraps after 2^16 frames.

@@ -178,7 +178,8 @@ is bounded by one period of the faster clock. Table 5 lists the crossings.
    Output buffer ``u_obuf``                    ``clk_core``      ``mclk``          two-port macro, never one address
    Ring request and answer                     ``ring_clk``      ``clk_core``      request and acknowledge toggles
    Soft reset levels                           ``clk_core``      each domain       ``sync_2ff``
-   Receive release epoch                       ``clk_core``      ``rx_bclk<n>``    ``sync_2ff``
+   Receive release epoch                       ``clk_core``      ``rx_bclk<n>``    ``sync_2ff``, toggled once returned
+   Receive release epoch, returned             ``rx_bclk<n>``    ``clk_core``      ``sync_2ff``
    Word clock input ``wclk_in``                board             ``clk_core``      ``sync_2ff``, rising edge detected
    ==========================================  ================  ================  ==========================================
 
@@ -662,8 +663,9 @@ synthesis.
 
 The RTL was frozen at commit 0dadeb6. It changed at commit 6020ea5 for
 timing closure (design review rows A2 and A3), at commit 31f2144 for
-four faults at the chip's pins (rows A4 to A7) and at commit da5ee55 for
-two soft reset cases at the pins (rows A8 and A9). The first full pass kept the
+four faults at the chip's pins (rows A4 to A7), at commit da5ee55 for
+two soft reset cases at the pins (rows A8 and A9) and at commit bc2a4e7
+for the receive soft reset window (row A10). The first full pass kept the
 core that the floorplan sizes from its netlist: 1,821.6 um on a 2,542 um
 die. Counted as this section counts it, utilization is 52.0% at the
 floorplan and 58.4% on the final layout, since the clock trees, timing

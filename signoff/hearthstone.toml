@@ -207,8 +207,13 @@ reason = "toggle events, one change per event, turned into pulses after two stag
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.u_regs.divider_q", "u_core.u_regs.reset_q", "u_core.u_xbar.epoch_q"]
-reason = "settings, soft resets and the receive release epochs, which change only at register writes and are held for many destination cycles"
+from   = ["u_core.u_regs.divider_q", "u_core.u_regs.reset_q"]
+reason = "settings and soft resets, which change only at register writes and are held for many destination cycles"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_xbar.epoch_q", "u_core.u_rx*.u_epoch_sync.stage2_q"]
+reason = "receive release epochs and their return: an epoch toggles at a register write only once the bit clock side has returned its value, so each value is held until the other side has taken it"
 
 [[crossing]]
 scheme = "qualified"
