@@ -22,12 +22,16 @@ endef
 # Floorplan
 # ----------------------------------------------------------------------------
 
+# The netlist counts by content, so that synthesis run again for a change
+# of its script's comments does not start the layout again.
 STAMP_INPUTS_floorplan := flow/common.tcl flow/floorplan.tcl views/asrc_dco.lef \
-                          views/asrc_dco_slow.lib views/asrc_dco_fast.lib
+                          views/asrc_dco_slow.lib views/asrc_dco_fast.lib $(SYNTH_DIR)/hearthstone.v
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 
-$(PNR_DIR)/1_floorplan.odb: $(SYNTH_DIR)/hearthstone.v $(call stamp,floorplan)
+$(call stamp,floorplan): $(SYNTH_DIR)/hearthstone.v
+
+$(PNR_DIR)/1_floorplan.odb: $(call stamp,floorplan) | $(SYNTH_DIR)/hearthstone.v
 	$(call keep_previous,1_floorplan) $(PNR_RUN) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(PNR_DIR)/logs/1_floorplan.log
 
 # ----------------------------------------------------------------------------

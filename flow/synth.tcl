@@ -49,11 +49,11 @@ setattr -set keep 1 t:sg13g2_IOPad*
 # Generic synthesis
 # ----------------------------------------------------------------------------
 
-# Kogge-Stone carries for the adders. Booth multipliers were tried for the
-# lanes and left out: they saved 3% of the area but took 0.7 ns from the
-# lanes' slack.
-set carry_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-
+# The adders keep Yosys's own Brent-Kung carries. Kogge-Stone carries took
+# 7,182 um2 more at synthesis and 0.13 ns less on the core clock at
+# placement, which the repair after routing gave back (run record Receive
+# Window Mends). Booth multipliers were tried for the lanes and left out:
+# they saved 3% of the area but took 0.7 ns from the lanes' slack.
 yosys proc
 flatten
 opt_clean
@@ -80,7 +80,7 @@ set lane_coef_registers {w:u_core.u_lane*.coef_wdata_q w:u_core.u_lane*.coef_we_
 select -assert-count 4 {*}$lane_coef_registers
 setattr -set keep 1 {*}$lane_coef_registers
 
-synth -top $top -flatten -extra-map $carry_map -noabc -run coarse:check
+synth -top $top -flatten -noabc -run coarse:check
 
 # Undriven and multiply driven nets, before setundef ties them off
 tee -q -o $out/check_rtl.txt check
@@ -106,9 +106,10 @@ opt
 
 setundef -zero
 
-# ABC maps for delay against the core clock period. Its buffering step is
-# left out, because the flow buffers after placement, where wire loads are
-# known.
+# ABC maps for delay against the core clock period. Its buffering and
+# upsizing steps are left out, because the flow buffers and sizes after
+# placement, where wire loads are known. ABC's upsizing sized gates for a
+# fixed 6 fF load (1,234 um2 at synthesis).
 set period_ps 8700
 set constraints $out/abc.constr
 set handle [open $constraints w]
@@ -117,7 +118,7 @@ puts $handle "set_load 6.0"
 close $handle
 
 abc -D $period_ps -liberty $cell_lib {*}$dont_use -constr $constraints \
-  -script "+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c"
+  -script "+strash;dch;map -B 0.9;topo;stime -c;dnsize -c"
 
 splitnets
 opt_clean -purge
