@@ -164,3 +164,17 @@ whole design and 92, 100 and 107 of the control logic, each the change
 that Table 2 lists under its number. Mutant 25 is now a bit of the
 estimator's ``divisor_q`` held at 0 in its setup state, which
 ``test=lag_resets`` catches.
+
+6 After the Receive Window Mend
+===============================
+
+The RTL of commit bc2a4e7 gives another draw. The command's check on commit
+b8f5ca1, which adds the bench's checks for that mend (``signoff run
+--only lock,design,bench,coverage,mutants``), caught 28 of 30 of the whole
+design (93.3%) and 17 of 20 of the control logic (85%), one more proved
+equivalent. The survivors are 17 and 27 of the whole design and 92 of the
+control logic, each the change that Table 2 lists under its number, and
+two that Table 2 lists under other numbers: 101 (control), ``swept_q``
+never set, as mutant 100 of Table 2, and 108 (control), ``pending_q``
+never set, so that a frame event during a running frame is never queued,
+as mutant 107 of Table 2.

@@ -270,3 +270,53 @@ standard-cell area without filler.
      - 0 (DRC and LVS pass)
      - 846,829 (55.1% of the core)
      - Soft Reset Mends
+   * - receive window mends, Kogge-Stone carries (working copy, build folder begun empty, six threads), stopped in the ECO stage
+     - bc2a4e7
+     - second functional ECO round
+     - −2.106 routed; +0.299 after the second round (flow)
+     - −69.695 routed; 0 after the second round
+     - +0.045 (flow)
+     - 0
+     - not run
+     - 842,210 (after the second round)
+     - Receive Window Mends
+   * - Brent-Kung carries, no ABC upsizing (worktree, build folder begun empty, four threads), then ``signoff run --only placement,clocks,power,ir``
+     - bc2a4e7 with the synthesis script of fe9f5dc (comments apart)
+     - GDS; sign-off's placement, clocks, power and IR checks pass
+     - −0.950 routed; +0.342 after the ECO rounds (flow)
+     - −39.176 routed; 0 after the ECO rounds
+     - +0.050 (flow)
+     - 0
+     - not run
+     - 836,814; power 84.93 mW, clock slew 99.1 ps
+     - Receive Window Mends
+   * - ABC ``dc2`` rewrite before mapping (worktree, four threads), stopped at placement
+     - fe9f5dc with the rewrite
+     - placement
+     - −2.52 (``u_core.u_lane0`` accumulator)
+     - −67.2
+     - not judged
+     - 0
+     - n/a
+     - 794,116
+     - Receive Window Mends
+   * - ``opt -full`` after register mapping (worktree, six threads), stopped after the first ECO round
+     - fe9f5dc with ``opt -full``
+     - first functional ECO round
+     - −2.558 routed; −0.218 after the round (flow)
+     - −15.459 routed
+     - −0.080 (flow)
+     - 0
+     - not run
+     - 837,708 (after the first round)
+     - Receive Window Mends
+   * - receive window mends layout (working copy, build folder begun empty, four threads, ``make build/pnr/6_final.gds``), ``make signoff-run SIGNOFF_FLAGS=--record``, own checks and ``make views`` beside it
+     - fe9f5dc (flow), b8f5ca1 (bench), bc2a4e7 (RTL)
+     - whole sign-off: SIGNOFF PASS, 29 checks; own checks all pass
+     - +0.3422 (sign-off, slow corner); +0.342 in the flow
+     - 0
+     - +0.0504 (sign-off, ``func`` and ``shift`` fast corner)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 836,814 (54.8% of the core)
+     - Receive Window Mends

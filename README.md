@@ -11,25 +11,27 @@ and is implemented flat as one level.
 
 ![Routed chip](runs/layout.png)
 
-The RTL has since been changed at commits 31f2144 and da5ee55 for six
-faults at the pins (design review rows A4 to A9), and the chip was laid
-out again. The table below stays that of release 1.2. The current layout
-(run record Soft Reset Mends, picture `runs/layout_reset_mends.png`) was
-built from an empty build folder and passed a whole sign-off run,
-SIGNOFF PASS with 29 checks: setup +0.1635 ns and hold +0.0446 ns against
-release 1.2's +0.0684 and +0.0097 ns, bench 30.7 s, coverage 99.13% and
-98.07%, mutants 93.3% and 85%. Five of its figures are worse than release
-1.2's. Its standard cells take 846,829 um2, 55.1% of the core, so the
-layout check fails, as `signoff/pending` lists, against 54.9%; it holds
-52,347 placed cells against 50,620. Power reads 85.39 mW against
-84.81 mW, static IR drop 0.32% on VDD and 0.35% on VSS against 0.27% and
-0.31%, and the worst clock slew 105.0 ps against 102.4 ps, the last three
-within their limits. The own checks and `make views` ran beside it on the
-same final database, and all pass but the layout check. The first ECO
-round now downsizes cells with slack to spare on the route stage's
-extraction (7,664 um2 on this layout), and a third functional round and
-a 0.3 ns setup margin on the rounds' estimates close the paths that the
-second round read as met on its estimates.
+The RTL has since been changed at commits 31f2144, da5ee55 and bc2a4e7
+for faults at the pins (design review rows A4 to A10), and the chip was
+laid out again. The table below stays that of release 1.2. The current
+layout (run record Receive Window Mends, picture `runs/layout_window_mends.png`)
+was built from an empty build folder with the flow of commit fe9f5dc and
+passed a whole sign-off run, SIGNOFF PASS with 29 checks: setup
++0.3422 ns and hold +0.0504 ns against release 1.2's +0.0684 and +0.0097 ns,
+clock slew 99.1 ps against 102.4 ps, static IR drop 0.26% on VDD and
+0.31% on VSS against 0.27% and 0.31%, bench 35.9 s, coverage 99.13% and 98.07%,
+mutants 93.3% and 85%. Its standard cells take 836,814 um2, 54.8% of the core,
+against 837,429 um2 and 54.9%, so the layout check passes and
+`signoff/pending` is empty. Synthesis now keeps Yosys's Brent-Kung carries
+for the adders and leaves out ABC's upsizing, 8,416 um2 less than with the
+Kogge-Stone carries. Two kinds of figure still read worse than release
+1.2's, which the run record puts down to the registers and logic that the
+mends add: the cell counts (42,706 synthesized against 42,370, 51,056 on
+the final layout
+against 50,620, and utilization 52.4% at the floorplan and 53.8% placed
+against 52.2% and 53.6%), and power, 84.93 mW against 84.81 mW. The own
+checks and `make views` ran beside sign-off on the same final database,
+and all pass.
 
 The table gives the specification's targets against the measured
 figures of release 1.2, described in the run record Release 1.2. Its
@@ -88,10 +90,9 @@ the clock trees (buf_8 above buf_4 leaves, 300 um apart: 41,880 to
 21,664 um2), from buffering long wires for timing rather than at every
 250 um, from timing-driven placement, from keeping each lane's
 coefficient write registers beside its own macro, and from wider tie
-merging (run record Release 1.2). The current layout reads 55.1%, which
-`signoff/pending` lists.
+merging (run record Release 1.2). The current layout reads 54.8%.
 
-The RTL was frozen at commit 0dadeb6 and changed three times since.
+The RTL was frozen at commit 0dadeb6 and changed four times since.
 Commit 31f2144 mends four faults at the pins (design review rows A4 to A7,
 run record Converter Mends): the estimator keeps a running port's position
 two frames behind its newest frame and never moves it back, a transmit
@@ -101,9 +102,14 @@ without a short pulse. Commit da5ee55 mends two soft reset cases (rows A8
 and A9, run record Soft Reset Mends): a transmit release late in slot 7
 leaves the next frame whole, and a receive entry written before a release
 has taken effect on the bit clock side extends the old window, also when
-the bit clock stops across the reset. On commit d46c9c8 the bench's
-coverage reads 99.13% of lines and 98.07% of branches and the mutant
-score 93.3% and 85%. Commit 6020ea5 changed it for timing closure: the register file's read data takes two
+the bit clock stops across the reset. Commit bc2a4e7 mends two more
+receive cases (row A10, run record Receive Window Mends): no entry opens a
+window while the port's soft reset is set, and the epoch toggles at a
+release only once the bit clock side has returned its last value, so an
+entry waiting across a timeout or two releases with the bit clock stopped
+extends the old window. On commit b8f5ca1 the bench's coverage reads
+99.13% of lines and 98.07% of branches and the mutant score 93.3% and
+85%. Commit 6020ea5 changed it for timing closure: the register file's read data takes two
 cycles (`u_core.u_regs.addr_q` to `u_core.u_regs.ack_rdata_q` −1.94 ns in
 the second pass's sign-off), the crossbar checks tags as the words enter
 the banks' far registers (`u_core.u_xbar.tag_pipe_q` to
