@@ -112,6 +112,40 @@ fill-check-selftest:
 	fi
 
 # ----------------------------------------------------------------------------
+# TopMetal2 space beside wide lines
+# ----------------------------------------------------------------------------
+
+# The kit's recommended rule TM2.bR, which sign-off's DRC does not run, on
+# the final layout
+.PHONY: tm2-wide-space tm2-wide-space-selftest
+tm2-wide-space: $(PNR_DIR)/6_final.gds
+	@mkdir -p $(PNR_DIR)/reports
+	set -o pipefail; $(PYTHON_EXE) checks/tm2_wide_space.py $< --top hearthstone 2>&1 \
+	  | tee $(PNR_DIR)/reports/tm2_wide_space.rpt
+
+# The check must fail on two 10 um lines 4 um apart, and pass on lines that
+# the rule allows
+tm2-wide-space-selftest:
+	@mkdir -p $(CHECK_DIR)
+	@$(PYTHON_EXE) tests/cases/make_tm2_wide_space.py $(CHECK_DIR)/tm2_wide_space.gds
+	@$(PYTHON_EXE) checks/tm2_wide_space.py $(CHECK_DIR)/tm2_wide_space.gds --top tm2_wide_space \
+	  > $(CHECK_DIR)/tm2_wide_space_selftest.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^MARKER TM2.bR space 4.000 um' $(CHECK_DIR)/tm2_wide_space_selftest.log; then \
+	  echo "tm2-wide-space-selftest: the check failed on 10 um lines 4 um apart, as it must"; \
+	else \
+	  cat $(CHECK_DIR)/tm2_wide_space_selftest.log; \
+	  echo "tm2-wide-space-selftest: the check did not fail on the bad input (exit $$status)"; \
+	  exit 1; \
+	fi
+	@$(PYTHON_EXE) checks/tm2_wide_space.py $(CHECK_DIR)/tm2_wide_space.gds --top tm2_wide_space_ok \
+	  > $(CHECK_DIR)/tm2_wide_space_ok.log 2>&1 || { \
+	  cat $(CHECK_DIR)/tm2_wide_space_ok.log; \
+	  echo "tm2-wide-space-selftest: the check failed on lines that the rule allows"; \
+	  exit 1; }
+	@echo "tm2-wide-space-selftest: the check passed the lines that the rule allows"
+
+# ----------------------------------------------------------------------------
 # Period count to tuning word
 # ----------------------------------------------------------------------------
 

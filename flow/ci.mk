@@ -23,7 +23,8 @@ ci-bench:
 
 ci-flow: $(PNR_DIR)/3_place.odb
 	$(MAKE) check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest \
-	        ir-em-selftest xprop xprop-selftest clock-switch clock-switch-selftest
+	        ir-em-selftest xprop xprop-selftest clock-switch clock-switch-selftest \
+	        tm2-wide-space-selftest
 	$(SIGNOFF_RUN) --early $(PNR_DIR)/3_place.odb --out $(BUILD)/signoff/ci_early
 
 # ----------------------------------------------------------------------------

@@ -28,12 +28,14 @@ signoff-run: $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final.odb $(SYNTH_DIR)/hearthst
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 # Scan shift on the final netlist, four-state reset, layout, current
-# density and AVDD drop on sign-off's supply currents, the loop latency
-# at the DCO pins and the transmit bit clock switch
+# density and AVDD drop on sign-off's supply currents, the TopMetal2 space
+# beside wide lines (TM2.bR), the loop latency at the DCO pins and the
+# transmit bit clock switch
 # Each check runs whatever the others gave, since a listed miss in one (the
 # layout check's utilization) stopped the rest on the fourth pass
 OWN_CHECKS := xprop xprop-selftest check-layout check-floorplan-selftest \
               ir-em-check ir-em-selftest fill-check-selftest \
+              tm2-wide-space tm2-wide-space-selftest \
               loop-latency loop-latency-selftest clock-switch clock-switch-selftest
 
 own-checks: $(PNR_DIR)/6_final.odb
