@@ -172,7 +172,7 @@ Positions are the x of the pin centre from the DCO's west edge.
    * - ``avdd``
      - power
      - TopMetal1, TopMetal2
-     - bars 16 to 26 um inside the outline
+     - bars 17 to 27 um inside the outline
      -
      -
    * - ``avss``
@@ -184,12 +184,16 @@ Positions are the x of the pin centre from the DCO's west edge.
 
 Each supply is a ring of four bars 10 um wide, with the west and east
 bars on TopMetal1 and the south and north bars on TopMetal2. ``avdd`` is
-the inner ring and ``avss`` the outer one. The obstructions cover Metal1
-and Metal3 to Metal5 over the whole block, and Metal2 up to y = 278.5 um,
-so that a route above the block can only end on a pin and none runs along
-the edge. TopMetal1 is obstructed from x = 28 to 292 um and TopMetal2 from
-y = 28 to 252 um, which leaves the supply bars open. The antenna areas
-are estimates until the analog layout gives its own.
+the inner ring and ``avss`` the outer one. The two rings stand 5.0 um
+apart. The bars are wider than 5.0 um and run the length of the block, so
+this is the kit's space beside TopMetal2 lines wider than 5.0 um over a
+run of more than 50 um (TM2.bR), a recommended rule that the DCO layout
+keeps too, between its own wide TopMetal2 and the bars. The obstructions
+cover Metal1 and Metal3 to Metal5 over the whole block, and Metal2 up to
+y = 278.5 um, so that a route above the block can only end on a pin and
+none runs along the edge. TopMetal1 is obstructed from x = 29 to 291 um
+and TopMetal2 from y = 29 to 251 um, 2.0 um clear of the supply bars.
+The antenna areas are estimates until the analog layout gives its own.
 
 
 4 Timing
@@ -376,7 +380,10 @@ outward from the DCO outline, so both rings lie inside the 30 um halo.
 Vias join the TopMetal1 and TopMetal2 segments of each ring at its
 corners. Each supply bar of the DCO is continued on its own layer across
 the halo to the two segments of its own ring that it meets at right
-angles, with vias at the joints. The core-side pin of each analog pad is
+angles, with vias at the joints. Each continuation covers its bar along
+the whole bar, so the chip's TopMetal2 over the DCO is the two pairs of
+bars, 5.0 um apart (``make tm2-wide-space`` checks TM2.bR on the final
+GDS). The core-side pin of each analog pad is
 on Metal2 and Metal3 at the pad's inner edge. A short stack of Metal2 to
 Metal5 just outside the pad lifts it to TopMetal1, which runs north under
 the core ring's TopMetal2 to the south segment of its own ring. In the

@@ -445,17 +445,20 @@ MACRO asrc_dco
     END
   END mclk
 
-  # AVDD inside, AVSS outside, as bars just inside the outline
+  # AVDD inside, AVSS outside, as bars just inside the outline. The bars are
+  # 10 um wide and run the length of the block, so the two supplies stand
+  # 5.0 um apart, the kit's space beside TopMetal2 lines wider than 5.0 um
+  # over a run of more than 50 um (TM2.bR); TopMetal1 keeps the same ring.
   PIN avdd
     DIRECTION INOUT ;
     USE POWER ;
     PORT
       LAYER TopMetal1 ;
-        RECT 16.000 16.000 26.000 264.000 ;
-        RECT 294.000 16.000 304.000 264.000 ;
+        RECT 17.000 17.000 27.000 263.000 ;
+        RECT 293.000 17.000 303.000 263.000 ;
       LAYER TopMetal2 ;
-        RECT 16.000 16.000 304.000 26.000 ;
-        RECT 16.000 254.000 304.000 264.000 ;
+        RECT 17.000 17.000 303.000 27.000 ;
+        RECT 17.000 253.000 303.000 263.000 ;
     END
   END avdd
 
@@ -486,9 +489,9 @@ MACRO asrc_dco
     LAYER Metal5 ;
       RECT 0.000 0.000 320.000 280.000 ;
     LAYER TopMetal1 ;
-      RECT 28.000 0.000 292.000 280.000 ;
+      RECT 29.000 0.000 291.000 280.000 ;
     LAYER TopMetal2 ;
-      RECT 0.000 28.000 320.000 252.000 ;
+      RECT 0.000 29.000 320.000 251.000 ;
   END
 END asrc_dco
 
