@@ -320,3 +320,23 @@ standard-cell area without filler.
      - 0 (DRC and LVS pass)
      - 836,814 (54.8% of the core)
      - Receive Window Mends
+   * - rebuild of the receive window mends layout (working copy, build folder begun empty, four threads, ``make build/pnr/6_final.gds``), ``make tm2-wide-space`` on its GDS
+     - 94cdc4e
+     - GDS; TM2.bR own check: 2 markers, 4.0 um at (550.24, 403.34) and (550.24, 655.34)
+     - +0.342 (flow, last ECO stage)
+     - 0
+     - +0.050 (flow)
+     - 0
+     - TM2.bR 2 markers (sign-off DRC not run)
+     - 836,814 (54.8% of the core)
+     - DCO Supply Bar Space
+   * - DCO supply bar space layout (worktree, four threads, synthesis copied from the rebuild above, ``make build/pnr/6_final.gds``), ``make signoff-run SIGNOFF_FLAGS=--record``, own checks beside it
+     - 2bfd485
+     - whole sign-off: SIGNOFF PASS, 29 checks; own checks all pass, TM2.bR own check 0 markers
+     - +0.3422 (sign-off, slow corner)
+     - 0
+     - +0.0504 (sign-off, ``func`` and ``shift`` fast corner)
+     - 0
+     - 0 (DRC and LVS pass; TM2.bR 0)
+     - 836,814 (54.8% of the core)
+     - DCO Supply Bar Space

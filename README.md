@@ -14,9 +14,14 @@ and is implemented flat as one level.
 The RTL has since been changed at commits 31f2144, da5ee55 and bc2a4e7
 for faults at the pins (design review rows A4 to A10), and the chip was
 laid out again. The table below stays that of release 1.2. The current
-layout (run record Receive Window Mends, picture `runs/layout_window_mends.png`)
-was built from an empty build folder with the flow of commit fe9f5dc and
-passed a whole sign-off run, SIGNOFF PASS with 29 checks: setup
+layout (run record DCO Supply Bar Space, picture
+`runs/layout_dco_bar_space.png`) is the receive window mends layout (run
+record Receive Window Mends, flow of commit fe9f5dc) with the DCO
+abstract of commit 2bfd485, whose `avdd` bars stand 5.0 um inside the
+`avss` bars, so that the chip meets the kit's recommended TopMetal2 rule
+TM2.bR (see Known issues). Its cells and signal routes are those of the
+receive window mends layout, and its whole sign-off run gave the same
+figures, SIGNOFF PASS with 29 checks: setup
 +0.3422 ns and hold +0.0504 ns against release 1.2's +0.0684 and +0.0097 ns,
 clock slew 99.1 ps against 102.4 ps, static IR drop 0.26% on VDD and
 0.31% on VSS against 0.27% and 0.31%, bench 35.9 s, coverage 99.13% and 98.07%,
@@ -67,7 +72,7 @@ run of commit 7436ec7 from an empty build folder has not been made.
 | AVDD isolated | AVDD and AVSS apart from VDD and VSS | LVS: "0 shorts", "0 port faults", "compared 181971 instances, 50864 nets and 51 ports" (by count the 45 signal bits and the six supply nets, AVDD and AVSS among them); IR: AVDD 4.74 mV and AVSS 5.49 mV at u_dco, each net fed from its own pad; the DCO is a black box | release 1.2, sign-off |
 | Mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30) and 80% (16 of 20); the six survivors and their reasons in the run record Mutant Survivors | release 1.2, sign-off |
 | RTL coverage | 90% lines and branches | 99.0% lines, 97.8% branches | release 1.2, sign-off |
-| DRC, LVS, antennas, density | clean | all pass, 0 markers (863 KLayout rules and density); LVS 27 of 27 items; routing 0 violations, 0 opens, 0 shorts | release 1.2, sign-off |
+| DRC, LVS, antennas, density | clean | all pass, 0 markers (863 KLayout rules and density); LVS 27 of 27 items; routing 0 violations, 0 opens, 0 shorts. The kit's recommended rule TM2.bR, which sign-off's DRC does not run, has 2 markers on release 1.2 (Known issues) and none on the current layout | release 1.2, sign-off; TM2.bR from `make tm2-wide-space` (see Known issues) |
 | Equivalence to the synthesized netlist and to the RTL | proved | both pass | release 1.2, sign-off |
 
 ## Status
@@ -128,6 +133,24 @@ loop on the AVDD and AVSS nets. The gate-level runs therefore take
 `views/analog_pad_sim.v`, named under `[sim]`, in which the pad passes
 nothing: both pads carry only the DCO's supply.
 
+## Known issues
+
+- `hearthstone:drc:rule/TM2.bR`, the kit's recommended space of 5.0 um
+  beside a TopMetal2 line wider than 5.0 um over a run of more than
+  50.0 um, which sign-off's DRC does not run: releases 1.0, 1.1 and 1.2
+  and the receive window mends layout have 2 markers, 4.0 um at
+  (550.24, 403.34) and (550.24, 655.34), between the TopMetal2
+  continuations of the DCO's `avss` and `avdd` supply bars. `make
+  tm2-wide-space` found them on the layout of commit 94cdc4e built again
+  from an empty build folder. For the releases they follow from the same
+  DCO abstract and power grid script; the check was not run on the
+  releases' own GDS. The current layout, with the DCO abstract of commit
+  2bfd485, has 0 markers (run record DCO Supply Bar Space).
+- The kit's other recommended rules (Pad.fR, MIM.gR and the npn13G2
+  rules) are not run on the chip. The kit's KLayout deck, run with its
+  recommended rules on, gave no TM2.bR marker on two 10 um lines 4.0 um
+  apart, so the project's own check states that rule itself.
+
 ## Releases
 
 | Release | Commit | Sign-off run | Verdict |
@@ -186,7 +209,7 @@ release's commit stays buildable by `make signoff`.
 | `views/` | DCO views (LEF, Liberty, model), the bond pad's Liberty and model, and the analog pad's simulation model |
 | `constraints/` | SDC by mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make rules |
-| `checks/` | the project's own checks (floorplan, scan shift, four-state reset, IR and current density) |
+| `checks/` | the project's own checks (floorplan, scan shift, four-state reset, IR and current density, TopMetal2 space beside wide lines) |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, design review, integration notes, DCO hand-off to the analog team, pad list (generated) |
 | `runs/` | run table and run records |
@@ -211,9 +234,9 @@ lock,design,bench,coverage,mutants`, and side by side the flow from
 synthesis through placement, the floorplan check and its selftest, the
 scan shift simulation and its selftest, the four-state reset check and
 its selftest, the current-density check's selftest, the transmit clock
-switch simulation and its selftest, and `signoff run --early` on the
-placed database. `.ci/run` installs what it needs and
-calls it.
+switch simulation and its selftest, the TopMetal2 wide-line space
+check's selftest, and `signoff run --early` on the placed database.
+`.ci/run` installs what it needs and calls it.
 
     make signoff
 
@@ -224,9 +247,11 @@ the final layout: the scan shift simulation through every chain of the
 final netlist, the four-state reset simulation, the layout check (square
 die, utilization as the plan counts it, DCO halo, macros, pads, layers,
 chains) and the current-density and AVDD-drop check on the sign-off's
-supply currents, the loop latency at the DCO pins, and the transmit
-clock switch simulation with the kit's cell models, each with its
-selftest, and last `make views`. A whole
+supply currents, the kit's recommended TopMetal2 space beside lines
+wider than 5.0 um (TM2.bR, which sign-off's DRC does not run) on the
+final GDS, the loop latency at the DCO pins, and the transmit clock
+switch simulation with the kit's cell models, each with its selftest,
+and last `make views`. A whole
 sign-off run takes about two hours, most of it in DRC.
 
     make views
@@ -249,6 +274,7 @@ Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`,
 `make cts`, `make route`, `make eco`, `make eco-pins` (the last ECO, at input pins
 over a slew or capacitance limit), `make gds`, `make check-floorplan`,
 `make check-layout`, `make scan-shift`, `make xprop`, `make ir-em-check`,
+`make tm2-wide-space`,
 `make loop-latency` (the bench built with a probe bound into the DCO model,
 on `test=pll_lock` and `test=pll_switch`; sign-off's bench may not reach
 inside the chip, so its own runs leave the latency out),
