@@ -106,7 +106,7 @@ reads::
 =================
 
 ``make signoff-run SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record THREADS=10``
-ran on the final database and GDS of the new layout in 92 minutes, most
+ran on the final database and GDS of the new layout in about 91 minutes, most
 of them in DRC (5,364 s, with the own checks and a CI dry run beside it)::
 
    SIGNOFF PASS hearthstone: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
